@@ -13,8 +13,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# power and static drop at the slow corner, where every target stands;
 # each 256x128 macro is taken at 6 mW, an estimate for an uncharacterized macro
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 6.0
 
 # core clock
