@@ -1,26 +1,13 @@
 # viu clock tree
 
 source flow/settings.tcl
-source flow/constraints.tcl
-
-set platform $::env(PLATFORM_DIR)
-set results $::env(FLOW_RESULTS)
-set_thread_count $::env(FLOW_THREADS)
-
-# Read the slow and fast corners
-# Hold is repaired at both, so both are loaded into one session. The memory
-# has a typical view only, which stands in at either corner.
-define_corners slow fast
-source flow/libraries.tcl
-read_libraries SS slow
-read_libraries FF fast
-
-read_db $results/5_3_detail.odb
+source flow/setup.tcl
+read_corners {slow fast}
+read_layout 5_3_detail
 
 # Load the constraints and wire models
 read_constraints $::env(FUNC_SDC)
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
+load_wire_models
 set_routing_layers -signal $signal_layers -clock $route_clock_layers
 
 # Estimate clock wires on M5
@@ -43,5 +30,4 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Save the tree for the scan reorder
 # The chains are stitched again by clock leaf before any hold repair, so
 # this stage stops at the tree.
-write_db $results/6_1_tree.odb
-write_def $results/6_1_tree.def
+write_layout 6_1_tree

@@ -1,32 +1,14 @@
 # viu timing ECO on the routed layout
 
 source flow/settings.tcl
-source flow/constraints.tcl
-
-set platform $::env(PLATFORM_DIR)
-set results $::env(FLOW_RESULTS)
-set_thread_count $::env(FLOW_THREADS)
-
-proc write_layout {stage} {
-  write_db $::results/$stage.odb
-  write_def $::results/$stage.def
-}
-
-# Read the slow and fast corners
-define_corners slow fast
-source flow/libraries.tcl
-read_libraries SS slow
-read_libraries FF fast
-read_db $results/7_route.odb
+source flow/setup.tcl
+read_corners {slow fast}
+read_layout 7_route
 
 # Load the constraints on the built tree
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+load_clocked_constraints
 set_layer_rc -layer M8 -resistance $upper_layer_resistance(M8)
 set_layer_rc -layer M9 -resistance $upper_layer_resistance(M9)
-set_dont_use $dont_use_cells
 
 # Time on extracted wires
 # The rules hold one process model, so both corners read the same

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
+read_corners
 read_layout 8_eco
 
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
-source flow/constraints.tcl
+read_corners
 
 # Read the technology and the netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef

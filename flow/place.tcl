@@ -2,13 +2,12 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
-source flow/constraints.tcl
+read_corners
 read_layout 4_pdn
 
 # Load the constraints and wire models
 read_constraints $::env(FUNC_SDC)
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
+load_wire_models
 set_routing_layers -signal $signal_layers
 
 # Check what placement relies on

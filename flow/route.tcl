@@ -1,42 +1,22 @@
 # viu routing
 
 source flow/settings.tcl
-
-set platform $::env(PLATFORM_DIR)
-set results $::env(FLOW_RESULTS)
-set_thread_count $::env(FLOW_THREADS)
-
-proc write_layout {stage} {
-  write_db $::results/$stage.odb
-  write_def $::results/$stage.def
-}
+source flow/setup.tcl
 
 # Read the clocked layout
 # With ROUTE_PLACED_DEF set, that DEF is read with the LEF views alone and
 # routed without timing. This judges congestion where no Liberty is at hand.
 set timed [expr {![info exists ::env(ROUTE_PLACED_DEF)]}]
 if {$timed} {
-  source flow/constraints.tcl
-  define_corners slow fast
-  source flow/libraries.tcl
-  read_libraries SS slow
-  read_libraries FF fast
-  read_db $results/6_cts.odb
+  read_corners {slow fast}
+  read_layout 6_cts
+  load_clocked_constraints
 } else {
   foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128} {
     read_lef $platform/lef/$lef.lef
   }
   read_def $::env(ROUTE_PLACED_DEF)
   puts "route: $::env(ROUTE_PLACED_DEF) from LEF views, without timing"
-}
-
-# Load the constraints and wire models
-if {$timed} {
-  set ::clock_tree_built 1
-  read_constraints $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
-  source $platform/setRC.tcl
-  set_dont_use $dont_use_cells
 }
 
 # Set the routing layers

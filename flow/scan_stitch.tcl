@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
+read_corners
 
 # Choose the stage and the order
 # The first stitch, after global placement, orders the flops by place. The

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
+read_corners
 read_layout 1_floorplan
 
 # Place the well taps

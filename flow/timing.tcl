@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/setup.tcl
-source flow/constraints.tcl
+read_corners
 read_layout 5_3_detail
 
 # Load the constraints and wire models
