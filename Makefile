@@ -56,8 +56,14 @@ $(R):
 	mkdir -p $@
 
 # Make the run-time kit without the withdrawn macro
-$(eval $(call stamp,kit,flow/kit_setup.sh))
-$(KIT)/config.mk: $(R)/kit.sum
+# The kit's stamp lies beside the kit, not in a results folder, so a make
+# with another FLOW_RESULTS finds the kit current and leaves it alone.
+KIT_STAMP = $(KIT).sum
+$(KIT_STAMP): flow/kit_setup.sh FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum flow/kit_setup.sh > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(KIT)/config.mk: $(KIT_STAMP)
 	bash flow/kit_setup.sh $(KIT)
 	@test -s $@
 
