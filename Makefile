@@ -411,7 +411,11 @@ VIEWS_PORTS = $(VIEWS_RUN)/ports.txt
 VIEWS_MODEL_SDC = $(VIEWS_RUN)/model_sdc
 VIEWS_SESSION = FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/views.tcl
 VIEWS_INPUTS = $(R)/final.odb flow/views.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl
-VIEWS_SDC = $(addprefix $(VIEWS)/,viu_func.sdc viu_shift.sdc viu_common.sdc)
+VIEWS_SDC = $(addprefix $(VIEWS)/,viu_func.sdc viu_shift.sdc)
+VIEWS_SDC_RUN = $(VIEWS_RUN)/sdc
+VIEWS_SDC_RECORDS = $(foreach mode,func shift,$(VIEWS_SDC_RUN)/project_$(mode)_SS.txt $(VIEWS_SDC_RUN)/project_$(mode)_FF.txt)
+VIEWS_SDC_CHECKED = $(VIEWS_SDC_RUN)/func.checked $(VIEWS_SDC_RUN)/shift.checked
+VIEWS_SDC_TOLERANCE = 0.05
 VIEWS_WITHOUT_GDS = $(VIEWS)/viu.lef $(VIEWS)/viu.v $(VIEWS_SDC) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/viu_$(corner).lib $(VIEWS)/viu_$(corner).spef)
 
@@ -419,8 +423,7 @@ VIEWS_WITHOUT_GDS = $(VIEWS)/viu.lef $(VIEWS)/viu.v $(VIEWS_SDC) \
 
 views: views-without-gds $(VIEWS)/viu.gds
 
-views-without-gds: $(VIEWS_WITHOUT_GDS)
-	@$(call check_sdc,$(VIEWS))
+views-without-gds: $(VIEWS_WITHOUT_GDS) $(VIEWS_SDC_RECORDS) $(VIEWS_SDC_CHECKED)
 	@ls -l $(VIEWS_WITHOUT_GDS)
 
 $(VIEWS_RUN):
@@ -550,16 +553,60 @@ check_model_sdc = ( \
 	if grep -n set_driving_cell $(1)/*.sdc; then echo "views: FAIL the model constraints in $(1) set a driving cell"; exit 1; fi; \
 	echo "views: the model constraints in $(1) set no driving cell" )
 
-# $(call check_sdc,FOLDER) looks for both modes, the common file that they
-# source and both clocks
+# $(call check_sdc,SDC) wants both clocks and the port delays, and nothing
+# that reads another file, the environment or the port budget helper
 check_sdc = ( \
-	for mode in func shift; do \
-	  grep -q '^source .*viu_common\.sdc' $(1)/viu_$$mode.sdc || { echo "views: FAIL $(1)/viu_$$mode.sdc does not source viu_common.sdc"; exit 1; }; \
-	done; \
+	if grep -nE 'at_mean_arrival|SIGNOFF_HOME|env\(|reference_pin' $(1) || grep -nE '^[^\#]*(^|[[;{ ])source ' $(1); then \
+	  echo "views: FAIL $(1) depends on more than its own text"; exit 1; \
+	fi; \
 	for clock in clk fill_clk; do \
-	  grep -q "^create_clock -name $$clock " $(1)/viu_common.sdc || { echo "views: FAIL $(1)/viu_common.sdc does not create $$clock"; exit 1; }; \
+	  grep -q "^create_clock -name $$clock " $(1) || { echo "views: FAIL $(1) does not create $$clock"; exit 1; }; \
 	done; \
-	echo "views: $(1) holds modes func and shift and the common constraints with both clocks" )
+	grep -q '^set_input_delay ' $(1) && grep -q '^set_output_delay ' $(1) || { echo "views: FAIL $(1) has no port delays"; exit 1; }; \
+	echo "views: $(1) stands alone and creates both clocks" )
+
+# $(call check_sdc_timing,MODE,PROJECT SS,PROJECT FF,HAND-OFF SS,HAND-OFF FF)
+# holds the port slacks of the hand-off constraints to the project's, setup
+# at SS and hold at FF
+# Without the reconvergence credit every port must agree to the tolerance.
+# With it the hand-off may only be worse, because a delay from the clock
+# port earns no credit.
+check_sdc_timing = awk -v mode=$(1) -v ports=$(VIEWS_PORTS) -v tolerance=$(VIEWS_SDC_TOLERANCE) \
+	-v project_slow=$(2) -v project_fast=$(3) -v handoff_slow=$(4) -v handoff_fast=$(5) ' \
+	function load(file, source, check, column,   line, field, count) { \
+	  while ((getline line < file) > 0) if (split(line, field, " ") == 6 && field[1] == "port") { \
+	    credited[source, check, field[2]] = field[column]; bare[source, check, field[2]] = field[column + 2]; count++} \
+	  if (!count) fail = fail "\n  " file " holds no port slacks"} \
+	function finite(slack) {return slack ~ /^-?[0-9.]+(e[-+]?[0-9]+)?$$/} \
+	function worse(worst, slack) {return finite(slack) && (!finite(worst) || slack + 0 < worst + 0) ? slack : worst} \
+	function shown(slack) {return finite(slack) ? sprintf("%.2f", slack) : "none"} \
+	BEGIN { \
+	  while ((getline line < ports) > 0) {split(line, field, " "); direction[field[2]] = field[1]; count++} \
+	  if (!count) fail = fail "\n  the port list is empty"; \
+	  load(project_slow, "project", "setup", 3); load(handoff_slow, "handoff", "setup", 3); \
+	  load(project_fast, "project", "hold", 4); load(handoff_fast, "handoff", "hold", 4); \
+	  split("setup hold", checks, " "); \
+	  for (port in direction) for (each = 1; each <= 2; each++) { \
+	    check = checks[each]; ours = bare["handoff", check, port]; theirs = bare["project", check, port]; \
+	    if (ours == "" || theirs == "") {missing++; continue} \
+	    if (finite(ours) && finite(theirs)) {gap = ours - theirs; if (gap < 0) gap = -gap; if (gap > widest) widest = gap; compared++} \
+	    else gap = ours == theirs ? 0 : tolerance + 1; \
+	    if (gap > tolerance) { \
+	      apart++; if (apart <= 5) fail = fail "\n  " check " of " port " is " ours " ps against " theirs " ps with the project constraints"} \
+	    group = check " " direction[port]; \
+	    worst["handoff", group] = worse(worst["handoff", group], credited["handoff", check, port]); \
+	    worst["project", group] = worse(worst["project", group], credited["project", check, port])} \
+	  if (missing) fail = fail "\n  " missing " port slacks are missing from the records"; \
+	  if (apart > 5) fail = fail "\n  and " apart - 5 " more port slacks apart"; \
+	  split("setup input,setup output,hold input,hold output", groups, ","); \
+	  for (each = 1; each <= 4; each++) { \
+	    group = groups[each]; ours = worst["handoff", group]; theirs = worst["project", group]; \
+	    print "views: " mode " " group " at " (group ~ /setup/ ? "SS" : "FF") ", worst slack " shown(ours) \
+	      " ps with the hand-off and " shown(theirs) " ps with the project constraints"; \
+	    if (finite(ours) != finite(theirs) || ours - theirs > tolerance) fail = fail "\n  the worst " group " slack is better than with the project constraints"} \
+	  if (fail != "") {print "views: FAIL " handoff_slow " and " handoff_fast ":" fail; exit 1} \
+	  printf "views: %s hand-off constraints time %d port slacks within %.3f ps of the project constraints without the reconvergence credit\n", \
+	    mode, compared, widest}'
 
 # $(call check_gds,GDS) wants viu as the only top cell, and not empty
 check_gds = python3 -c 'import sys, klayout.db as db; \
@@ -593,9 +640,42 @@ $(VIEWS)/viu_%.spef $(VIEWS)/viu_%.lib: $(VIEWS_INPUTS) $(VIEWS_MODEL_SDC)/viu_f
 	@$(call check_spef,$(VIEWS)/viu_$*.spef,$(VIEWS_PORTS),$(VIEWS)/viu.v)
 	@$(call check_liberty,$(VIEWS)/viu_$*.lib,$(VIEWS_PORTS),$(call corner_voltage,$*))
 
-# Copy the constraints for the top
-$(VIEWS)/viu_%.sdc: constraints/viu_%.sdc | $(VIEWS_RUN)
-	cp $< $@
+# $(call views_timing,CORNER,SDC,RECORD) records the port slacks of the
+# final database at one corner
+views_timing = VIEWS_CORNER=$(1) VIEWS_SDC=$(2) VIEWS_RECORD=$(3) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) \
+	$(PNR) -exit flow/views_timing.tcl 2>&1 | tee $(basename $(3)).log
+
+# Time the project's constraints of a mode at SS and FF
+$(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt: constraints/viu_%.sdc $(SDC_FILES) \
+		$(VIEWS_INPUTS) flow/views_timing.tcl $(VIEWS)/viu_SS.spef $(VIEWS)/viu_FF.spef
+	@mkdir -p $(@D)
+	@test -f "$(SIGNOFF_HOME)/sdc.tcl" || { echo "views: FAIL no sdc.tcl in SIGNOFF_HOME ($(SIGNOFF_HOME))"; exit 1; }
+	@echo "views: port timing of the project's mode $* at SS and FF"
+	for corner in SS FF; do \
+	  $(call views_timing,$$corner,constraints/viu_$*.sdc,$(VIEWS_SDC_RUN)/project_$*_$$corner.txt) || exit 1; \
+	done
+
+# Write the hand-off constraints of a mode
+# Each budget becomes a delay from the clock edge at the port, so the copy
+# needs neither the port budget helper nor the common file.
+$(VIEWS)/viu_%.sdc: $(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt flow/views_sdc.tcl
+	@rm -f $(VIEWS)/viu_common.sdc
+	tclsh flow/views_sdc.tcl $* constraints/viu_$*.sdc $(word 1,$^) $(word 2,$^) $@
+	@$(call check_sdc,$@)
+
+# $(call check_handoff,MODE,SDC,FOLDER) times SDC at SS and FF without the
+# sign-off installation and holds its port slacks to the project's
+check_handoff = ( \
+	for corner in SS FF; do \
+	  env -u SIGNOFF_HOME $(call views_timing,$$corner,$(2),$(3)/handoff_$(1)_$$corner.txt) || exit 1; \
+	done; \
+	$(call check_sdc_timing,$(1),$(VIEWS_SDC_RUN)/project_$(1)_SS.txt,$(VIEWS_SDC_RUN)/project_$(1)_FF.txt,$(3)/handoff_$(1)_SS.txt,$(3)/handoff_$(1)_FF.txt) )
+
+# Time the hand-off constraints of a mode
+$(VIEWS_SDC_RUN)/%.checked: $(VIEWS)/viu_%.sdc $(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt $(VIEWS_PORTS)
+	@echo "views: port timing of $< at SS and FF without SIGNOFF_HOME"
+	@$(call check_handoff,$*,$<,$(VIEWS_SDC_RUN))
+	@touch $@
 
 # Copy the merged GDS
 # The merge needs the platform's cell GDS. Where it is missing there is no
@@ -631,7 +711,7 @@ endef
 
 views-selftest: views-without-gds $(VIEWS_PORTS)
 	@rm -rf $(VIEWS_SELFTEST)
-	@mkdir -p $(VIEWS_SELFTEST)/driver_kept $(VIEWS_SELFTEST)/unsourced
+	@mkdir -p $(VIEWS_SELFTEST)/driver_kept $(VIEWS_SELFTEST)/helper_kept
 	awk '/^endmodule/ {print " TAPCELL_ASAP7_75t_L extra_tap ();"} {print}' $(VIEWS)/viu.v > $(VIEWS_SELFTEST)/tap_kept.v
 	$(call views_fails,tap_kept,$(call check_netlist,$(VIEWS_SELFTEST)/tap_kept.v,$(VIEWS_PORTS)),1 physical-only instances)
 	awk '/^  PIN out_tvalid *$$/ {skip = 1} !skip {print} /^  END out_tvalid *$$/ {skip = 0}' $(VIEWS)/viu.lef \
@@ -645,9 +725,17 @@ views-selftest: views-without-gds $(VIEWS_PORTS)
 	$(call views_fails,half,$(call check_spef,$(VIEWS_SELFTEST)/half.spef,$(VIEWS_PORTS),$(VIEWS)/viu.v),nets against)
 	cp $(FUNC_SDC) constraints/viu_common.sdc $(VIEWS_SELFTEST)/driver_kept
 	$(call views_fails,driver_kept,$(call check_model_sdc,$(VIEWS_SELFTEST)/driver_kept),set a driving cell)
-	cp $(VIEWS_SDC) $(VIEWS_SELFTEST)/unsourced
-	sed -i '/^source /d' $(VIEWS_SELFTEST)/unsourced/viu_shift.sdc
-	$(call views_fails,unsourced,$(call check_sdc,$(VIEWS_SELFTEST)/unsourced),viu_shift.sdc does not source viu_common.sdc)
+	awk 'NR == 2 {print "source [file join [file dirname [info script]] viu_common.sdc]"} {print}' $(VIEWS)/viu_func.sdc \
+	  > $(VIEWS_SELFTEST)/source_line.sdc
+	$(call views_fails,source_line,$(call check_sdc,$(VIEWS_SELFTEST)/source_line.sdc),depends on more than its own text)
+	cp constraints/viu_func.sdc constraints/viu_common.sdc $(VIEWS_SELFTEST)/helper_kept
+	$(call views_fails,helper_kept,$(call check_handoff,func,$(VIEWS_SELFTEST)/helper_kept/viu_func.sdc,$(VIEWS_SELFTEST)/helper_kept),env(SIGNOFF_HOME))
+	sed 's/get_ports flow_tready/get_ports flow_tready_gone/' $(VIEWS)/viu_func.sdc > $(VIEWS_SELFTEST)/port_renamed.sdc
+	$(call views_fails,port_renamed,$(call check_handoff,func,$(VIEWS_SELFTEST)/port_renamed.sdc,$(VIEWS_SELFTEST)),get_ports flow_tready_gone)
+	grep -v '^set_output_delay .*get_ports .*out_' $(VIEWS)/viu_func.sdc > $(VIEWS_SELFTEST)/output_open.sdc
+	$(call views_fails,output_open,$(call check_handoff,func,$(VIEWS_SELFTEST)/output_open.sdc,$(VIEWS_SELFTEST)),unconstrained or unclocked endpoints)
+	awk '/^set_input_delay .* -max .*flow_tdata/ {$$5 -= 50} {print}' $(VIEWS)/viu_func.sdc > $(VIEWS_SELFTEST)/budget_changed.sdc
+	$(call views_fails,budget_changed,$(call check_handoff,func,$(VIEWS_SELFTEST)/budget_changed.sdc,$(VIEWS_SELFTEST)),setup of flow_t)
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); cell = layout.create_cell("other"); \
 	  cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[1])' $(VIEWS_SELFTEST)/other_top.gds
 	$(call views_fails,other_top,$(call check_gds,$(VIEWS_SELFTEST)/other_top.gds),top cells other)

@@ -118,6 +118,8 @@ The edges are those of the pin table in section Pins of the viu floorplan.
 
 A budget is the delay that the logic outside the block may use, counted from
 the mean clock arrival at the block's port registers, and its minimum is 0.
+The hand-off constraints give each budget as a delay from the clock port
+(see Constraints).
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 3 fF.
 In mode ``shift`` every stream and scan port has a budget of 4 ns each way.
 The block reads none of the three TLAST inputs.
@@ -258,8 +260,8 @@ file                                              content
 ``viu.v``                                         the routed netlist with the scan chains stitched
 ``viu_SS.lib``, ``viu_TT.lib``, ``viu_FF.lib``    the timing model of each corner in mode ``func``
 ``viu_SS.spef``, ``viu_TT.spef``, ``viu_FF.spef`` the parasitics extracted from the routed wires
-``viu_func.sdc``, ``viu_shift.sdc``               the constraints of modes ``func`` and ``shift``
-``viu_common.sdc``                                the constraints that both modes share
+``viu_func.sdc``, ``viu_shift.sdc``               the constraints of modes ``func`` and ``shift``,
+                                                  each complete on its own
 ================================================= ================================================
 
 The GDS view is a copy of the merged GDS that ``make finish`` writes.
@@ -311,8 +313,9 @@ view                             corner                         derate          
 ``viu_TT.lib``                   TT cells, 0.70 V, 25 C         none                             the extracted wires
 ``viu_FF.lib``                   FF cells, 0.77 V, 0 C          none                             the extracted wires
 ``viu_SS.spef`` and the others   none                           none                             the kit's one rule set
-``viu_common.sdc``               none                           5% on every delay, 10% on the    none
-                                                                macro's cell delays
+``viu_func.sdc`` and             clock arrivals at SS in the    5% on every delay, 10% on the    the extracted wires, in the
+``viu_shift.sdc``                maximum port delays, at FF in  macro's cell delays              clock arrivals
+                                 the minimum ones
 ================================ ============================== ================================ ===============================
 
 In every corner the macro is timed by its own typical view (0.7 V, 25 C),
@@ -326,9 +329,9 @@ Read a SPEF with ``read_spef -path`` and the instance name when you time the
 top flat with ``viu.v``.
 
 The timing models carry no on-chip variation derate. A chip-level run must
-therefore apply its own, as the block's own constraints in
-``viu_common.sdc`` do. They derate every delay by 5% early and late, and the
-cell delays of ``fakeram_256x128`` by 10% because its view is typical only.
+therefore apply its own, as the hand-off constraints do. They derate every
+delay by 5% early and late, and the cell delays of ``fakeram_256x128`` by
+10% because its view is typical only.
 With the Liberty models, apply the 5% to the arcs of ``viu`` as to any other
 cell. The macros
 lie only on paths inside the block, which the models leave out. In flat
@@ -338,22 +341,50 @@ them, and a top that uses constraints of its own must set the same.
 Constraints
 ~~~~~~~~~~~
 
-``viu_func.sdc`` and ``viu_shift.sdc`` set the periods and port budgets of
-their mode and source ``viu_common.sdc`` from their own folder. They
-constrain the block's netlist, for flat timing of the top with ``viu.v``,
-and name registers inside the block, so they do not apply around the
-Liberty view. To read them you need the following:
+``viu_func.sdc`` and ``viu_shift.sdc`` each hold every constraint of their
+mode: the clocks and their margins, the derates, the value of ``scan_en``,
+the port drivers and loads, the bounds of the clock crossings and the port
+delays. Each file is complete on its own. It reads no other file or
+environment variable and defines no procedure, and every value in it is a
+number, so any SDC reader can take it. The files constrain the block's
+netlist, for flat timing of the top with ``viu.v``, and name registers
+inside the block, so they do not apply around the Liberty view. To read them
+you need the RVT buffer library of the kit, whose ``BUFx4_ASAP7_75t_R``
+drives every input. Times are in ps and loads in fF.
 
-* ``SIGNOFF_HOME`` set to the sign-off installation, whose ``sdc.tcl``
-  defines the port budget helper ``at_mean_arrival``, or your own
-  ``at_mean_arrival`` defined before the constraints are read.
-* ``clock_tree_built`` set to 1 once the tree is built, so that the budgets
-  count from the mean clock arrival at the port registers. With ideal clocks
-  they count from the clock edge.
-* The RVT buffer library of the kit, whose ``BUFx4_ASAP7_75t_R`` drives
-  every input.
+``make views`` writes both files from the block's own constraints and the
+released layout. The block's own constraints count every port budget from
+the mean clock arrival at its registers, and that arrival differs by corner.
+The hand-off files give each budget instead as a delay from the clock edge
+at the clock port. An input delay is the budget plus the clock arrival at
+the register nearest the mean arrival, and an output delay is the budget
+minus that arrival. The arrival is measured on the final database with its
+extracted wires, in one session for each corner that loads only the cell
+libraries of that corner, because with several corners loaded the latencies
+mix. Each delay takes the arrival that the timer uses on its side of the
+check:
 
-Times are in ps and loads in fF.
+============== =========================
+port delay     clock arrival
+============== =========================
+input -max     SS, late
+input -min     FF, early
+output -max    SS, early
+output -min    FF, late
+============== =========================
+
+The header of each file lists these arrivals for both clocks. At TT the
+arrival lies between the two. The delays hold for this layout only and with
+the clocks propagated through the block's own tree, so each file ends with
+``set_propagated_clock [all_clocks]``. A new layout needs new files from
+``make views``.
+
+The block's own timing counts a port delay from a register's clock pin. An
+output path that shares part of the clock tree with that register earns a
+reconvergence credit there, which a delay from the clock port does not
+earn. Some outputs therefore have somewhat less setup and hold slack with
+the hand-off files than in the block's sign-off, and none has more. The
+inputs time exactly alike.
 
 Checks
 ~~~~~~
@@ -370,8 +401,16 @@ Liberty       cell ``viu`` with every port as a pin of the same direction, a
               clocked arc on every output, and the voltage of the corner's cells
 SPEF          design ``viu``, every port, a whole entry for each net, and at
               least 99% of the netlist's nets
-SDC           both modes source ``viu_common.sdc``, which creates both clocks,
-              and the copy for the models sets no driving cell
+SDC           each mode creates both clocks, sets port delays and reads no other
+              file or environment variable, and the copy for the models sets
+              no driving cell
+SDC timing    each mode read by the router on the final database at SS and at
+              FF with the corner's SPEF and without the sign-off installation,
+              with every name matched, every endpoint constrained, and the
+              setup slack at SS and hold slack at FF of every port within
+              0.05 ps of those with the block's own constraints when the
+              reconvergence credit is left out, and no worst port slack better
+              with it
 GDS           ``viu`` as the only top cell, not empty, and no older than
               ``final.odb``
 ============= ==================================================================
@@ -380,8 +419,11 @@ GDS           ``viu`` as the only top cell, not empty, and no older than
 check fails with the expected message. The copies are a netlist with an
 added tap cell, an abstract without the pin ``out_tvalid``, a model whose
 ``out_tvalid`` arcs are combinational, the SS model checked as FF, the first
-half of a SPEF, the model constraints with their driving cell, the shift
-constraints without their source line, and a GDS with another top cell.
+half of a SPEF, the model constraints with their driving cell, hand-off
+constraints with a line that reads a file, the block's own constraints read
+as hand-off constraints, hand-off constraints in which ``flow_tready`` is
+renamed, or the output stream has no output delays, or the ``-max`` input
+delay of the flow stream is 50 ps shorter, and a GDS with another top cell.
 
 Kit set-up script
 -----------------
