@@ -369,11 +369,15 @@ measure: $(R)/$(MEASURE_STAGE).odb
 	MEASURE_CORNER=SS $(MEASURE) scripts/gray_spread.tcl 2>&1 | tee $(MEASURE_REPORTS)/gray_spread_ss.log
 	MEASURE_CORNER=FF $(MEASURE) scripts/gray_spread.tcl 2>&1 | tee $(MEASURE_REPORTS)/gray_spread_ff.log
 	$(MEASURE) scripts/cell_share.tcl 2>&1 | tee $(MEASURE_REPORTS)/cell_share.log
+	$(MEASURE) scripts/hold_buffers.tcl 2>&1 | tee $(MEASURE_REPORTS)/hold_buffers.log
+	MEASURE_CORNER=SS $(MEASURE) scripts/macro_timing.tcl 2>&1 | tee $(MEASURE_REPORTS)/macro_timing_ss.log
+	MEASURE_CORNER=FF $(MEASURE) scripts/macro_timing.tcl 2>&1 | tee $(MEASURE_REPORTS)/macro_timing_ff.log
 
 # Show that each measurement fails on a bad input
 # The clock report gets a clock that the constraints lack, the Gray spread a
-# limit of 1 ps, and the cell count a copy of the placed DEF in which every
-# second LVT logic cell is SLVT.
+# limit of 1 ps, the cell count a copy of the placed DEF in which every
+# second LVT logic cell is SLVT, and the hold buffer count a limit of 1000
+# placed cells. The macro report is a table without limits.
 MEASURE_SELFTEST_DIR = $(R)/selftest/measure
 MEASURE_SELFTEST = FLOW_THREADS=$(MEASURE_THREADS) MEASURE_STAGE=5_3_detail MEASURE_REPORTS=$(MEASURE_SELFTEST_DIR) \
 	$(PNR) -exit
@@ -399,6 +403,7 @@ measure-selftest: $(R)/5_3_detail.odb
 	  inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && turn++ % 2 == 0 \
 	  {sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ")} {print}' $(R)/5_3_detail.def > $(MEASURE_SELFTEST_DIR)/half_slvt.def
 	$(call measure_fails,CELL_SHARE_DEF=$(MEASURE_SELFTEST_DIR)/half_slvt.def,cell_share,half_slvt,FAIL SLVT share)
+	$(call measure_fails,PLACED_CELL_LIMIT=1000,hold_buffers,low_cell_limit,placed standard cells. above 1000)
 
 # Hand-off views
 # The views come from the final database as it stands. To use a database

@@ -27,6 +27,140 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# Time on the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc macro_inputs {name} {
+  get_pins [list $name/wd_in* $name/addr_in* $name/ce_in $name/we_in]
+}
+
+proc worst_slack_at {pins kind scene} {
+  set least ""
+  foreach end [find_timing_paths -path_delay $kind -to $pins -group_path_count 1 -scenes $scene] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+proc clock_arrival {iterm scene} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
+  regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late
+  return $late
+}
+
+# List the nets above a clock net, nearest first
+# The walk climbs through the tree's buffers and stops at the root buffer,
+# whose input wire runs from the port.
+proc nets_above {net} {
+  set above {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    lappend above $net
+  }
+  return $above
+}
+
+# Clock each macro ahead of its write-data registers
+# The macro asks 50 ps of hold on every input at every corner, and its
+# clock pin sat on a leaf as deep as its write-data registers', so each
+# wd_in bit took about four hold buffers at FF. The macro's clock pin moves
+# to a buffer of its own, fed from the nearest net up the same tree that
+# brings its hold slack at FF to the target. The nearest net is taken
+# because the wire to the macro loads the net that it taps and delays the
+# registers below it. The macro's read paths start earlier, and its address
+# and write paths, with over 200 ps of setup slack at SS, must keep the
+# floor.
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [$inst findITerm clk]
+  set leaf [$clock_pin getNet]
+  set inputs [macro_inputs $name]
+  set hold [worst_slack_at $inputs min fast]
+  set arrival [clock_arrival $clock_pin fast]
+  puts [format "cts: %s clock at %.1f ps at FF, hold slack %.1f ps" $name $arrival $hold]
+  if {$hold >= $macro_hold_target} {
+    continue
+  }
+
+  # Place the buffer in the pin channel beside the clock pin
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$moved]
+  $buffer setLocation $x [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_$moved]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  incr moved
+
+  # Feed it from the nearest net that meets the target
+  # A net whose setup slack at SS falls under the floor is given up for
+  # the one below it.
+  set input [$buffer findITerm A]
+  set fed ""
+  foreach tap [nets_above $leaf] {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap
+    estimate_parasitics -placement
+    set hold [worst_slack_at $inputs min fast]
+    set setup [worst_slack_at $inputs max slow]
+    set arrival [clock_arrival $clock_pin fast]
+    puts [format "cts: %s fed from %s: clock at %.1f ps at FF, hold slack %.1f ps, setup slack %.1f ps at SS" \
+      $name [$tap getName] $arrival $hold $setup]
+    if {$setup < $macro_setup_floor && $fed ne ""} {
+      $input disconnect
+      $input connect $fed
+      estimate_parasitics -placement
+      puts "cts: $name stays on [$fed getName], since its setup slack would fall under $macro_setup_floor ps"
+      break
+    }
+    set fed $tap
+    if {$hold >= $macro_hold_target} {
+      break
+    }
+  }
+  if {$fed eq ""} {
+    error "$name has no net above its clock leaf [$leaf getName]"
+  }
+}
+puts "cts: $moved macro clock pins moved ahead of their leaves"
+report_clock_skew
+
 # Save the tree for the scan reorder
 # The chains are stitched again by clock leaf before any hold repair, so
 # this stage stops at the tree.

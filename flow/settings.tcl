@@ -59,6 +59,11 @@ set clock_max_slew 60
 set setup_margin 10
 set hold_margin 5
 
+# Macro clocks
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_hold_target 15
+set macro_setup_floor 50
+
 # Routing
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
