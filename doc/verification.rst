@@ -257,36 +257,128 @@ Mutants
 The sign-off command's mutation run (``make ci-bench``) caught 28 of 30
 mutants of its general draw (93.3%) and 17 of 20 of its control draw (85%)
 on the bench of commit faaa021, and the same in the release run, with the
-same survivors. These survivors were studied and are judged out of reach of
-any input that the specification allows:
+same survivors. That run builds the bench with ``LANES`` = 3 and ends a
+mutant at its first failing run, so each survivor passed all twelve runs.
+Its own proof against the unmutated design, which allows any input, found
+that the first two survivors below change an output and left the other three
+undecided.
 
-================================= ==============================================
-mutant                            why no legal input shows it
-================================= ==============================================
-the core reset synchronizer's     the core reset comes one ``clk`` edge late.
-second stage never reset          The handshake outputs have their own
-                                  synchronizer and still fall at once, and what
-                                  the core does on that edge is cleared on the
-                                  next, except a bank write, whose row is
-                                  refilled before it can be read. Only a reset
-                                  shorter than one period would show it.
-a group with no lanes counted as  the only such group is the abort marker of
-holding pixels                    running row 0. It could hold back fill rows
-                                  from 49 on, for the few cycles it is in
-                                  flight, while the fill is still in reset and
-                                  needs over 900 ns to reach row 49.
-a lone buffered word not forced   the word is written later. This changes only
-ahead of reads (control)          timing, and the specification sets no bound
-                                  on when a write happens.
-a stale row slot for the bottom   that tap is used only when a sample is
-tap of a clamped sample (control) clamped at the top, where its weight is 0.
-a stalled quotient register       the value reaches only a stage marked
-loading while stalled (control)   invalid, and is loaded again before use.
-================================= ==============================================
+Each survivor was then applied by hand to a copy of the RTL, and the twelve
+runs were repeated in the simulator at ``LANES`` = 3 and 4, once from an
+unknown start and twice from a random two-state start. Counters in the copy
+recorded the cycles in which the mutated signal differed from the unmutated
+one and whether the difference reached a register in use. The table gives
+what each judgement rests on. The numbers are those of the mutation run's
+list, and the counts are for ``LANES`` = 3 unless stated.
 
-A fifth mutant, of a crossbar tap's clock gate, is caught by the conflict
-run only through a forced write in one throttled strip. That catch depends
-on timing and would be lost to small changes in the stimulus.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - mutation and effect
+     - basis
+   * - 20 (general draw)
+     - The core reset synchronizer's second stage is never reset. The core
+       reset is then asserted on the first ``clk`` edge after ``rst_n`` falls
+       instead of at once, so the core runs one more edge. The handshake
+       outputs have their own synchronizer and still fall at once, and the
+       release is unchanged.
+     - Reasoning and run. A reset held for the 10 ns that section Resets of the
+       specification requires gives the core at least nine more reset edges, so
+       every register with a reset is cleared as before. The extra edge leaves
+       the state that the unmutated core reaches when ``rst_n`` falls one
+       period later. A transfer on that edge is seen only inside the core and
+       is dropped by the reset. A bank write on it goes to a row of the old
+       epoch, which the residency rule (specification, section Window and tile
+       buffer) keeps from being read before the row is written again. In the
+       ``reset_core`` and ``reset_both`` runs the extra edge came at each of
+       the 36 resets asserted during traffic, and the core wrote a bank on 17
+       of them and took a flow beat on 2. Every run passed with unchanged
+       figures.
+   * - 6 (general draw)
+     - A group with no lanes counts as holding pixels at G+1. The abort marker,
+       the only group without lanes, then counts at G+1 as reading row 0 and as
+       a group of the strip, so a held configuration waits for it to leave G+1.
+       The marker is formed when the core first sees a fill reset, and also
+       after a core reset released while the core still sees the fill reset.
+     - Reasoning and run. While the marker is at G+1, no beat of the new strip
+       is past row 0, so row 0 is the oldest row in either case and the fill
+       bound does not change. The only other effect is that a configuration
+       held at that moment is applied a cycle later, and the specification sets
+       no bound on that delay. In every run the marker sat at G+1 once outside
+       an abort (after the reset at time 0) and delayed the first configuration
+       by a cycle in 9 of the 12 runs. After each fill reset it passed G+1
+       while the core still saw the abort. The fill bound never differed, and
+       every run passed with unchanged figures.
+   * - 95 (control draw)
+     - A lone buffered word is not forced ahead of reads, in the left image's
+       bank for even rows and odd words. A write buffer that holds one word is
+       not flagged for a forced write until a second word arrives, so the word
+       waits for a cycle in which no lane reads its bank.
+     - Reasoning and run. The data and the order of the writes do not change,
+       and the wait ends. The beat that needs the row is not accepted, so the
+       reads of that bank come only from groups already in the skid and the
+       pipeline, which drain. The specification (section Reads and writes on
+       one bank) limits when a write may be forced, not when it must happen,
+       and the latency bound counts from the flow beat's transfer, which
+       comes after the write. The flag differed from the unmutated one in up
+       to 156 cycles of a run (``reset_core``), and every run passed with the
+       same cycle count and figures.
+   * - 97 (control draw)
+     - Lane 2's slot for the bottom row of a sample clamped at the upper limit
+       loads when ``advance`` is low instead of high. The slot then holds that
+       of the group at G+1 at the last stall, or its power-up value when no
+       stall has come yet. A stale slot makes the bottom taps of a sample
+       clamped at the top of its reach read a wrong row.
+     - Reasoning for the pixel values, runs for the timing, and the latency
+       question is open. A sample clamped at the top has ``fy`` = 0, and the
+       filter then selects the top taps bit by bit, so no value of the bottom
+       taps reaches the output. The wrong row can add a read round in its bank,
+       and the group then stalls a cycle. From a random start every run passed
+       at both ``LANES`` values, with a stale slot used 39 to 240 times a run.
+       Run lengths changed by up to 379 cycles (``random`` at ``LANES`` = 4),
+       and the worst conflict-free latency of the ``strips`` runs rose from 14
+       to 15 cycles at ``LANES`` = 3 and from 12 to 14 at ``LANES`` = 4. From
+       an unknown start the slot keeps its unknown value while ``advance``
+       stays high, the unknown reaches the arbiter, and 5 runs at each
+       ``LANES`` value fail on an unknown ``fill_*_tready``. Whether a legal
+       input can push a pixel that the specification counts as conflict-free
+       past 16 cycles was not settled.
+   * - 102 (control draw)
+     - Lane 1's quotient register at stage R loads while the pipeline is
+       stalled. In a stall, stage R of the quotient takes the bits of the group
+       held in A while its remainder and divisor stay.
+     - Proof and run. ``tests/formal/blend_quotient.py`` checks the unmutated
+       and the mutated quotient chains of the blend side by side, behind the
+       group pipeline, from a common power-up state and for any input sequence
+       after a reset. Both k-induction (smtbmc with Yices) and PDR (ABC) prove
+       that whenever R, T, T+1 or T+2 holds a valid group, its quotient bits
+       and share are the unmutated ones. The mix at T+3 is the same function of
+       the share in both, and the output stage takes valid groups only. A
+       comparison of the T+3 outputs themselves was left undecided by both
+       engines within five minutes, so that step rests on this reasoning. In
+       the runs the register differed in up to 6,450 cycles of a run
+       (``edges``), never while R held a valid group, and every run passed.
+
+Run ``python3 tests/formal/blend_quotient.py BUILD_DIR`` to repeat the proof.
+It derives its copies of the group pipeline and the blend from the RTL and
+stops if the lines that it changes have moved.
+
+One caught mutant needs a note. Mutant 104 of the control draw makes the
+clock gate of lane 0's bottom tap at ``cx1`` in the right image follow the
+grant of the bank for odd rows, whatever the parity of the row. Lane 0 is
+served in the first round of every bank, so both rows of its footprint are
+read in the same cycle unless a forced write holds one bank back, and a
+footprint in a single row gives the bottom taps a weight of 0. The mutant
+therefore shows only through a forced write. The conflict run catches it in
+a throttled strip at some settings only. In the sign-off's Verilator build
+it fails at seeds 1 and 4 of 1 to 5 and at ``clk`` periods of 1.0 and 1.37
+ns, and passes at 0.8 and 2.0 ns. The edges run catches it in its strip 4
+wide and 8,200 rows high, where the flow waits for the fill on every row and
+forced writes come often. It does so at seeds 1 to 5 and at all four periods
+in that build, and in the simulator on the copy at both ``LANES`` values
+except at seed 5 with ``LANES`` = 4.
 
 What is not covered
 -------------------
