@@ -239,9 +239,13 @@ the chip's supply to them from above. Below M9 the block has its own grid
 down to the M1 and M2 rails and the macros (see the viu power grid).
 
 The specification allows a static drop of 3% on each supply net inside the
-block. The drop in the chip's grid above the M9 pins adds to the block's
-own. The final sign-off run of this layout has not finished, so the measured
-drop is left to the target table of the cortege-viu README (section Targets).
+block, at the slow corner (0.63 V, 100 C). The sign-off run of release 1.1
+measures 8.04 mV (1.28%) on VDD and 9.57 mV (1.52%) on VSS at SS, with each
+net fed over its twelve M9 straps, on the workload's activity, while the
+block draws 90.98 mW (71.27 mW of it the macros, an estimate). The drop in
+the chip's grid above the M9 pins adds to the block's own, so your grid has
+the remaining 1.5% of the supply. The power and drop rest on the macros'
+estimated power.
 
 Hand-off views
 --------------

@@ -32,9 +32,10 @@ the grid. The first grid did this (see the placement records in runs/).
 Drop budget
 -----------
 
-The specification's limit is a static drop of 3% per net, 21 mV at 0.7 V, at
-the typical corner on the workload's activity. The budget below derives the
-strap pitch from it. Resistances are the kit's wire values.
+The specification's limit is a static drop of 3% per net on the workload's
+activity, at the slow corner (0.63 V, 100 C) like every other target, which
+is 18.9 mV. The budget below derives the strap pitch from it. Resistances
+are the kit's wire values.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -93,27 +94,27 @@ part                              drop per net
 ================================= ==============
 M1 and M2 rails between feeds     7.3 mV
 M2 to M9 stack                    3.1 mV
-standard-cell path                10.4 mV (1.5%)
-macro path                        3.1 mV (0.4%)
-budget                            21 mV (3%)
+standard-cell path                10.4 mV (1.7%)
+macro path                        3.1 mV (0.5%)
+budget                            18.9 mV (3%)
 ================================= ==============
 
-The margin of 10 mV covers denser spots and the drop above the M9 pins,
+The margin of 8.5 mV covers denser spots and the drop above the M9 pins,
 which belongs to the chip's grid and adds to the block's own.
 
 Estimate on the placed design
 -----------------------------
 
-``make ir-estimate`` analyzes each net of the placed database at the typical
+``make ir-estimate`` analyzes each net of the placed database at the slow
 corner, fed along its M9 straps. Without a workload every net is taken to
 toggle once in ten clock periods, each macro is set to 6 mW, and the clocks
-are still ideal. On the placed database of the release run:
+are still ideal. On the placed database of release 1.1:
 
 ========= ============ ============ =============
 net       total power  worst drop   average drop
 ========= ============ ============ =============
-VDD       71.2 mW      14.0 mV      1.1 mV
-VSS       71.2 mW      17.6 mV      1.1 mV
+VDD       67.6 mW      12.0 mV      1.1 mV
+VSS       67.6 mW      15.1 mV      1.0 mV
 ========= ============ ============ =============
 
 The estimate rests on an assumed activity, ideal clocks and the macro's
@@ -123,10 +124,14 @@ drop, on the workload's activity and the routed grid, is the measure.
 Sign-off result
 ---------------
 
-The whole sign-off run of the release (see the README) puts the workload
-run's power at 94.5 mW at the typical corner, 71.3 mW of it the macros
-(their Liberty figures and the 6 mW estimate each), 3.0 mW in the clock
-trees and 1.12 mW of leakage. With every net fed over its twelve M9
-straps, the worst static drop is 10.6 mV, 1.51% of the supply, against the
-limit of 3%. The figure rests on the macros' estimated power, so it is an
-estimate as well.
+The whole sign-off run of release 1.1 (see the README) takes power and
+drop at SS on the workload run's activity. The block draws 90.98 mW, 71.27
+mW of it the macros (their Liberty figures and the 6 mW estimate each).
+The standard cells draw 19.71 mW: 2.42 mW in the clock trees, 7.60 mW in
+the registers and 9.68 mW in the logic. Leakage is 1.82 mW of the total. With every net fed over its twelve M9 straps, the worst static
+drop is 8.04 mV on VDD (1.28%) and 9.57 mV on VSS (1.52%), against the
+limit of 3%. The figures rest on the macros' estimated power, so they are
+estimates as well.
+
+Release 1.0, measured the same way at SS, drew 91.12 mW, 19.85 mW of it in
+the standard cells, and dropped 8.01 mV on VDD and 9.49 mV on VSS.

@@ -5,9 +5,9 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the typical corner
+# Read the slow corner, where the drop limit stands
 source flow/libraries.tcl
-read_libraries TT
+read_libraries SS
 read_db $results/5_3_detail.odb
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl

@@ -45,7 +45,7 @@ set scan_fill_ports {13 14 15}
 set asynchronous_inputs {rst_n fill_rst_n}
 
 # Drop estimate
-set supply_voltage 0.7
+set supply_voltage 0.63
 set estimate_activity 0.1
 set macro_power 0.006
 array set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
