@@ -48,30 +48,37 @@ Macro clock pins
 ----------------
 
 The eight ``fakeram_256x128`` clock pins are sinks of the ``clk`` register
-tree, like the register clock pins. Each macro clock pin loads about 25 fF,
-as much as fifty register pins, so the tree builder gives each macro a
-driver of its own, and it balances the macros against the registers.
+tree while it is built, like the register clock pins. Each loads about
+25 fF, as much as fifty register pins. A first trial took the macro pins off
+the clock before the tree was built and hung each on the nearest register
+leaf afterwards. The extra load and up to 80 um of wire clocked the macros
+at about 415 ps at SS, against 240 to 265 ps for the registers, and hold
+repair then added 14,071 buffers.
 
-A first trial took the macro pins off the clock before the tree was built
-and hung each on the nearest register leaf afterwards. The extra load and up
-to 80 um of wire clocked the macros at about 415 ps, against 240 to 265 ps for
-the registers, and hold repair then added 14,071 buffers. With the macros on
-the tree they are clocked with the registers (see Measured trees below).
+Once the tree is built, the stage moves each macro's clock pin ahead of its
+write-data registers. The macro's Liberty asks for 50 ps of hold on every
+input (``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``) at every corner, as
+it has a typical view only. On the tree the macro and the words of its
+bank's write buffer arrive at about the same time, and the hold check takes
+the macro's late arrival against the words' early one. Against 50 ps of
+hold and 8 ps of uncertainty the word's clock-to-output and the head select
+give about 39 ps, so every write-data bit lacked about 35 ps at FF and took
+about four hold buffers.
 
-Hold at the macro inputs
-------------------------
+For each macro whose worst input hold slack at FF is under 15 ps
+(``macro_hold_target``), the stage puts a ``BUFx6f`` in the pin channel
+beside the clock pin and feeds it from the nearest net up the same tree
+that brings the slack to 15 ps. A net that would leave the macro's inputs
+less than 50 ps of setup slack at SS (``macro_setup_floor``) is given up for
+the one below it. The macro's read paths start earlier by as much as its
+inputs lose. The stage log lists each macro, each net tried, and the
+resulting arrival and slacks. The record of the macro hold buffers in
+runs/ has the diagnosis and the variants that were tried.
 
-The macro's Liberty asks for 50 ps of hold on every input (``addr_in``,
-``wd_in``, ``we_in`` and ``ce_in``). It has a typical view only, so the same
-50 ps applies at every corner, including the fast one. The bank registers
-drive these inputs directly, so hold repair must add delay there.
-
-Each macro has 138 inputs, 1,104 for the eight. At about five ``BUFx2``
-cells (0.073 um2 each) an input, hold repair adds about 400 um2, or about
-100 um2 in each channel. A channel holds about 1,340 um2 of rows (16 um
-between the halos over the 84 um macro height), so the repair takes about
-7.5% of it. The placement must leave that room free in the channels, so
-that the buffers land next to the pins.
+The wire to each macro's buffer loads the net that it taps, so the
+registers below that net are clocked later. This is why the nearest net
+that serves is taken, and why the register spread below is wider than in
+release 1.0.
 
 After the tree
 --------------
@@ -86,21 +93,24 @@ Measured trees
 --------------
 
 ``make measure`` reports each tree at SS and FF on the final layout with
-extracted wires (``scripts/clock_report.tcl``). On the final layout of the
-release run (see the README):
+extracted wires (``scripts/clock_report.tcl``). On the final layout of
+release 1.1 (see the README):
 
 ============ ===== ========================= ======== =====================
 clock        sinks register insertion, SS    skew, SS register insertion, FF
 ============ ===== ========================= ======== =====================
-``clk``      9,169 217.6 to 243.9 ps         26.3 ps  122.7 to 141.8 ps
-``fill_clk`` 2,102 149.6 to 166.5 ps         16.9 ps  88.8 to 96.8 ps
+``clk``      9,169 227.1 to 272.7 ps         45.5 ps  127.7 to 166.6 ps
+``fill_clk`` 2,102 149.5 to 166.4 ps         16.9 ps  88.8 to 96.7 ps
 ============ ===== ========================= ======== =====================
 
-The macros are clocked at 221.1 to 226.9 ps at SS, inside the register
-range. The clock gates take their clock 40 to 110 ps ahead of their
-registers, as a gate must, so a skew figure over every sink of ``clk``
-(112.3 ps) is mostly that lead. The sign-off command reads 21.9 ps of clock
-skew and 10.4 ps of skew at the port registers.
+The macros are clocked at 125.9 to 184.3 ps at SS and 75.1 to 114.0 ps at
+FF, 49 to 80 ps ahead of their write-data registers at FF. The clock gates
+take their clock 40 to 110 ps ahead of their registers, as a gate must, so
+a skew figure over every sink of ``clk`` (146.8 ps) is mostly those leads.
+The sign-off command reads 41.8 ps of clock skew and 24.2 ps of skew at the
+port registers, against 21.9 and 10.4 ps in release 1.0. The latest
+registers are the write-buffer words of banks 0 and 1, below the net that
+feeds those two macros' clocks.
 
 The tree builder is given a skew limit of 40 ps and a slew aim of 60 ps
 (``clock_max_skew`` and ``clock_max_slew`` in the settings), so that the port
@@ -116,20 +126,30 @@ without help. Two flops on different leaves see the 5% early and late
 derate on their own branches, about 13 ps at FF, on top of the 8 ps
 uncertainty and the 5 ps margin, and most such links miss. The chains are
 therefore stitched again by clock leaf once the tree is built (see the
-floorplan's section Scan chains), which leaves 612 of the 11,247 links
-between leaves.
+floorplan's section Scan chains), which leaves 612 of the 11,247
+links between leaves.
 
-The repair stage then found 3,950 endpoints under the margin and added
-6,039 buffers, the routing stage 908 more and the ECO stage 80. The final
-layout holds 7,026 of them in 2,248 chains: 1,035 end at a macro input (the
-macro asks for 50 ps of hold, which takes about five buffers), 438 at a scan
-input, 228 at a flop's data input and the rest at port buffers and logic.
-The repair aims at 5 ps of hold slack, and the sign-off run reads +9.6 ps at
-FF.
+The repair stage then added 1,525 buffers, the routing stage 696 and the
+ECO stage 159. ``scripts/hold_buffers.tcl`` groups the final layout's
+2,381 hold buffers by the driver of each chain and the loads at its end:
 
-Before the reorder the same flow held 11,851 hold buffers, 5,011 of their
-chains ending at a scan input (see the record of the scan reorder). A trial
-on an earlier layout freed the kit's HB delay cells for hold repair. The
-tree stage then took 6,271 cells in place of 10,847, but left router
-violations beside them, so they stay barred (see the record of the rebuild
-on the whole library).
+=============================== ======== ======== ==========================================
+group                           chains   buffers  cause
+=============================== ======== ======== ==========================================
+from an input port              687      1,797    minimum input delay of 0 from the mean
+                                                  arrival, against the capture register's
+                                                  late arrival and the 8 ps uncertainty
+scan links between leaves       424      465      derate on two branches
+data paths between leaves       86       119      short paths into a later leaf
+macro inputs                    0        0        moved ahead of their registers (see above)
+=============================== ======== ======== ==========================================
+
+The repair aims at 5 ps of hold slack, and the sign-off run reads +10.0 ps
+at FF. Release 1.0 held 7,026 hold buffers, 4,460 of them at the macro
+inputs.
+
+A trial that freed the kit's HB delay cells for hold repair alone gave
+2,230 hold cells in place of 2,381 and routed without violations, and one
+that used ``HB4xp67`` as the buffer of every data input gave 1,606, but
+changed the tree and cost 10 ps of setup. Neither was taken (see the
+record of the macro hold buffers).

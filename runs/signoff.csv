@@ -3,16 +3,16 @@ viu,bench_latency_cycles,14
 viu,bench_pixels_per_lane_cycle,0.9567
 viu,bench_workload_end_ns,4656.5
 viu,bench_workload_start_ns,376.5
-viu,cell_area_um2,10369.8
+viu,cell_area_um2,9988.73
 viu,core_area_um2,36954.5
 viu,die_area_um2,37807.1
 viu,excepted_endpoints,8744
 viu,exceptions,11
-viu,hold_slack_ns,0.009579
+viu,hold_slack_ns,0.010005
 viu,max_delays_ns,1
 viu,period_ns,1
-viu,power_mw,94.5211
-viu,setup_slack_ns,0.05897
+viu,power_mw,90.977
+viu,setup_slack_ns,0.06243
 viu,synth_cells,57547
 viu,timed_endpoints,47574
-viu,wire_length_um,429339
+viu,wire_length_um,428108

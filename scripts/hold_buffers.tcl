@@ -115,10 +115,49 @@ proc logic_kind {inst} {
   return "logic to several"
 }
 
+# Name the kind of a chain's driver
+# Port buffers are the ones that the placement stage inserts, named input
+# or output and a number, and the search looks back through a few levels of
+# logic for one.
+proc source_kind {inst} {
+  set front [list $inst]
+  for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach cell $front {
+      set name [[$cell getMaster] getName]
+      if {[regexp {^input[0-9]+$} [$cell getName]]} {
+        return port
+      }
+      if {[regexp {^(SDF|DFF|ICG)} $name] || [[$cell getMaster] isBlock]} {
+        if {$level == 0} {
+          return flop
+        }
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          return port
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend next [$driver getInst]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return logic
+}
+
 # Follow each chain from its first buffer to the loads at its end
 # A chain starts at a hold buffer driven by anything else, and its buffers
-# count towards the kind of the loads that they reach. A chain that reaches
-# loads of several kinds counts as mixed.
+# count towards the kind of its driver and of the loads that they reach. A
+# chain that reaches loads of several kinds counts as mixed.
 set groups [dict create]
 set chains [dict create]
 set counted 0
@@ -133,10 +172,20 @@ foreach inst [$block getInsts] {
     }
   }
   set head 1
+  set source logic
   if {$input_net ne "NULL"} {
+    if {[llength [$input_net getBTerms]] > 0} {
+      set source port
+    }
     foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal] && [is_hold [$iterm getInst]]} {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[is_hold $driver]} {
         set head 0
+      } else {
+        set source [source_kind $driver]
       }
     }
   }
@@ -180,6 +229,7 @@ foreach inst [$block getInsts] {
   } else {
     set group mixed
   }
+  set group "$source to $group"
   dict incr groups $group $members
   dict incr chains $group
   incr counted $members
@@ -191,12 +241,12 @@ if {$counted != $buffers} {
 # Write the table
 file mkdir $reports
 set report_file $reports/hold_buffers.rpt
-set lines [list "viu hold buffers on $stage by the loads at the end of their chain" ""]
-lappend lines [format "%-20s %8s %8s" group chains buffers]
+set lines [list "viu hold buffers on $stage by the driver of their chain and the loads at its end" ""]
+lappend lines [format "%-32s %8s %8s" group chains buffers]
 foreach group [lsort [dict keys $groups]] {
-  lappend lines [format "%-20s %8d %8d" $group [dict get $chains $group] [dict get $groups $group]]
+  lappend lines [format "%-32s %8d %8d" $group [dict get $chains $group] [dict get $groups $group]]
 }
-lappend lines [format "%-20s %8d %8d" all [tcl::mathop::+ {*}[dict values $chains]] $buffers]
+lappend lines [format "%-32s %8d %8d" all [tcl::mathop::+ {*}[dict values $chains]] $buffers]
 lappend lines "" "placed standard cells without taps and fill: $placed"
 set channel [open $report_file w]
 puts $channel [join $lines "\n"]
