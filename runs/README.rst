@@ -23,6 +23,14 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `scan_reorder`_ before   sign-off      +66.6 ps  0         +5.7 ps  0          0          21,981 um2 (60%)
 `scan_reorder`_ after    sign-off      +59.0 ps  0         +9.6 ps  0          0          21,606 um2 (59%)
 `release_1_0`_           sign-off      +59.0 ps  0         +9.6 ps  0          0          21,606 um2 (59%)
+`macro_hold`_ nearest    ECO           +46.6 ps  0         +7.8 ps  n/a        0 (router) n/a
+`macro_hold`_ root       ECO           +39.3 ps  0         +11.8 ps n/a        0 (router) n/a
+`macro_hold`_ feeder     ECO           +54.8 ps  0         +11.1 ps n/a        0 (router) n/a
+`macro_hold`_ upsized    ECO           +49.6 ps  0         +11.0 ps n/a        0 (router) n/a
+`macro_hold`_ HB hold    ECO           +51.9 ps  0         +8.3 ps  n/a        0 (router) n/a
+`macro_hold`_ HB ports   ECO           +36.1 ps  0         +12.4 ps n/a        0 (router) n/a
+`macro_hold`_ recorded   sign-off      +62.4 ps  0         +10.0 ps 0          0          21,225 um2 (58%)
+`release_1_1`_           sign-off      +62.4 ps  0         +10.0 ps 0          0          21,225 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -36,6 +44,8 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _rebuild_library: rebuild_library.rst
 .. _scan_reorder: scan_reorder.rst
 .. _release_1_0: release_1_0.rst
+.. _macro_hold: macro_hold.rst
+.. _release_1_1: release_1_1.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -56,7 +66,11 @@ history: ``rebuild_library`` records the rebuild on the whole library, its
 first whole sign-off run and the fixes that made the second one pass.
 ``scan_reorder`` records the first release candidate and the second stitch
 of the scan chains by clock leaf that followed it, and ``release_1_0`` the
-release run from a clean checkout with the views.
+release run from a clean checkout with the views. ``macro_hold`` diagnoses
+the hold buffers at the macros' write data on release 1.0, and records the
+fix, the variants that were run to the ECO stage and the recorded sign-off
+run that followed. ``release_1_1`` is the release run of release 1.1 with
+its before-and-after table against 1.0.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 
