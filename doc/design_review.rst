@@ -5,7 +5,8 @@ Before design work began, the plan was reviewed against the requirements by
 working concrete cases through it. Each finding below gives the failing case,
 its severity, the fix now in the design and the test or run that covers it.
 Findings S1 to S4 came from a second review of the revised plan. The runs in
-the last column are those of the testbench unless the row names a flow step.
+the last column are those of the testbench unless the row names a flow step,
+and the release run is that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,7 @@ the last column are those of the testbench unless the row names a flow step.
        spread of arrival times across each Gray bus is measured on the routed
        design.
      - timing in ``func`` at the synchronizers' first stages, and the Gray
-       bus spread on the routed design (``make measure``); release run: crossings and timing passed, Gray bus spread 16.7 to 54.7 ps at SS
+       bus spread on the routed design (``make measure``); release run: crossings and timing passed, Gray bus spread 17.6 to 49.8 ps at SS
    * - R10
      - With M1 rails fed every 30 um the rail alone drops 43 mV (6.1%), and
        every 20 um it drops 19 mV of the 21 mV budget before the stacks and
@@ -115,7 +116,7 @@ the last column are those of the testbench unless the row names a flow step.
      - The rails run on M1 and M2 as followpins. M9 straps feed them about
        every 20 um a net through via stacks to M2, and M8 straps join the M9
        straps. The power document derives the pitch.
-     - static IR on the first placed database, sign-off's IR check; release run: static drop 1.51% (10.6 mV) in the ir check
+     - static IR on the first placed database, sign-off's IR check; release run: static drop at SS 1.28% (8.04 mV) on VDD and 1.52% (9.57 mV) on VSS in the ir check
    * - S1
      - ``fill_rst_n`` entered the core through an asynchronously asserting
        reset synchronizer. Its change could fall inside the setup window of

@@ -134,6 +134,11 @@ Final figures
      - 50 ps, an estimate
      -
      - the macro's Liberty view, typical only
+   * - worst slack of the macros' read, address and write paths at SS
+     - +500.6, +197.0 and +268.3 ps, estimates
+     - at least 0
+     - ``make measure`` (macro timing) on the release 1.1 layout, whose
+       clock tree clocks the macros ahead of their write-data registers
 
 The four macros of an image hold its 8,192 pixels exactly, 64 rows of 16
 words of 8 pixels at 16 bits each, and the eight macros hold 256 Kibit, as
