@@ -46,8 +46,10 @@ Project checks
 Against release 1.0
 -------------------
 
-Release 1.0 is the layout of commit 3f62fe9, rebuilt bit for bit. Its
-power and drop were measured again at SS (``signoff run --only power,ir``),
+Release 1.0 is the layout of commit 3f62fe9. ``make finish`` from a clean
+checkout of that commit rebuilt it with the same final DEF hash as its
+release run, so 1.0 still builds from its own commit. Its power and drop
+were measured again at SS (``signoff run --only power,ir``),
 and its hold buffer groups and macro figures by this release's scripts, so
 both columns are measured the same way. Slack is in ps, worst over both
 clocks.
@@ -142,7 +144,9 @@ integration notes explain this.
 What was not checked
 --------------------
 
-The DRC deck ran on 77 of the die's 384 windows, drawn with the default
-seed, and no other seed was run on this layout. The layout has not been
+The DRC deck runs on 77 of the die's 384 windows a draw. Besides the
+release run's own draw, ``signoff run --only drc --seed N`` passed on this
+layout for seeds 2, 3 and 4, but the whole die has never been checked in
+one run. The layout has not been
 used in a chip-level run. The macros' Liberty is a typical view, so the
 macro paths, power and drop are estimates.
