@@ -27,6 +27,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `macro_hold`_ root       ECO           +39.3 ps  0         +11.8 ps n/a        0 (router) n/a
 `macro_hold`_ feeder     ECO           +54.8 ps  0         +11.1 ps n/a        0 (router) n/a
 `macro_hold`_ upsized    ECO           +49.6 ps  0         +11.0 ps n/a        0 (router) n/a
+`macro_hold`_ copy       ECO           +55.1 ps  0         +12.0 ps n/a        0 (router) n/a
 `macro_hold`_ HB hold    ECO           +51.9 ps  0         +8.3 ps  n/a        0 (router) n/a
 `macro_hold`_ HB ports   ECO           +36.1 ps  0         +12.4 ps n/a        0 (router) n/a
 `macro_hold`_ recorded   sign-off      +62.4 ps  0         +10.0 ps 0          0          21,225 um2 (58%)

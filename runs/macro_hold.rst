@@ -182,6 +182,8 @@ macro root buffer on the port net   not run  not run   the tree stage put the ma
                                                        earlier, short of the need
 nearest net, its driver upsized     2,420    +49.6 ps  the tapped nets' loads stayed late, since
                                                        their wire, not their driver, sets it
+a copy of the tapped net's driver   2,873    +55.1 ps  register spread 37.8 ps at SS against 45.5,
+beside it, fed like it                                 but 363 ``wd_in`` buffers came back
 =================================== ======== ========= =========================================
 
 Clocking the write-data registers later instead was measured on the 1.0
