@@ -71,6 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=latency_worst",
       "+test=conflict",
       "+test=strips",
       "+test=edges",

@@ -31,7 +31,7 @@ simulator runs the same sources, and the tool notes in ``tools/`` give its comma
 =================== =============================================================
 plusarg             meaning
 =================== =============================================================
-``+test=NAME``      the run, one of the ten below (default ``workload``)
+``+test=NAME``      the run, one of the eleven below (default ``workload``)
 ``+seed=N``         seed of every random choice and generator (default 1)
 ``+period_ns=N``    period of ``clk`` in ns (default 1.0)
 ``+watchdog_us=N``  time after which the run fails as hung (default 400)
@@ -40,7 +40,7 @@ plusarg             meaning
 ``fill_clk`` runs at 1.25 ns from a random phase that never puts its edges on
 those of ``clk``. A run passes when its last line is ``BENCH PASS``. Every
 mismatch prints ``ERROR`` with the cycle, the strip, row and beat, and the
-expected and received beat, then ``BENCH FAIL``, and calls ``$error``. The ten
+expected and received beat, then ``BENCH FAIL``, and calls ``$error``. The eleven
 runs take about 5 s together on the RTL in Verilator, most of it the long
 strip of the edges run.
 
@@ -189,6 +189,10 @@ review.
      - Five strips back to back with different widths, ramps, curves and fractions, then a fill reset and a strip after it, each started with the fill far ahead. The flow has no conflicts, so the monitor measures nearly every pixel.
      - R3, R6
      -
+   * - ``latency_worst``
+     - The conflict-free cases with the longest wait: row ends at every width from 1 to 16 and from 125 to 128, flow beats one at a time with gaps of up to 3 cycles, 20 short strips back to back, and samples clamped at the top and bottom of their reach. Every conflict-free pixel is held to 16 cycles.
+     - R3
+     -
    * - ``conflict``
      - Lanes reading rows or words two apart in one bank, each fill throttled to 25% in turn, and ``out_tready`` random and low for 40 to 200 cycles at a time. Then fills that lag: gaps in ``tvalid`` on both sides, long pauses at different rows, and fills that start late, so that the flow waits for residency.
      - R3, R5
@@ -221,6 +225,22 @@ review.
      - Both resets in 12 cases, together and with either leading by up to 6 ns, each at 10 ns or longer.
      - R7
      -
+
+The ``latency_worst`` run drives the cases in which a conflict-free pixel
+waits longest. The longest wait with ``LANES`` = 3 comes when a row's first
+beat arrives while the last pixels of the row before still wait in the skid.
+Those pixels issue first as a masked group, and the beat needs two more
+groups. The run sends rows of every width from 1 to 16 and from 125 to 128,
+which meets every row end of both lane counts, flow beats one at a time with
+gaps of up to 3 cycles, 20 strips of one or two rows, each started by its
+configuration beat and most of them back to back, and samples clamped at the
+top and bottom of their reach. Each of its six cases has its rows filled and
+then waits more than 256 cycles before its flow starts, so no write can be
+forced, and ``out_tready`` stays high. The run fails on a conflict-free pixel
+over 16 cycles and on a case that measures none, and prints each case's worst
+latency with the pixel that gave it. On the RTL every pixel of the run is
+conflict-free. The worst is 14 cycles with ``LANES`` = 3, at a row's first
+beat after a masked group, and every pixel takes 12 cycles with ``LANES`` = 4.
 
 Every reset case starts from traffic that the previous cases left, restarts
 all three streams in the first cycle after the release, and checks the new
@@ -331,20 +351,57 @@ list, and the counts are for ``LANES`` = 3 unless stated.
        of the group at G+1 at the last stall, or its power-up value when no
        stall has come yet. A stale slot makes the bottom taps of a sample
        clamped at the top of its reach read a wrong row.
-     - Reasoning for the pixel values, runs for the timing, and the latency
-       question is open. A sample clamped at the top has ``fy`` = 0, and the
+     - Reasoning and runs. A sample clamped at the top has ``fy`` = 0, and the
        filter then selects the top taps bit by bit, so no value of the bottom
-       taps reaches the output. The wrong row can add a read round in its bank,
-       and the group then stalls a cycle. From a random start every run passed
-       at both ``LANES`` values, with a stale slot used 39 to 240 times a run.
-       Run lengths changed by up to 379 cycles (``random`` at ``LANES`` = 4),
-       and the worst conflict-free latency of the ``strips`` runs rose from 14
-       to 15 cycles at ``LANES`` = 3 and from 12 to 14 at ``LANES`` = 4. From
-       an unknown start the slot keeps its unknown value while ``advance``
-       stays high, the unknown reaches the arbiter, and 5 runs at each
-       ``LANES`` value fail on an unknown ``fill_*_tready``. Whether a legal
-       input can push a pixel that the specification counts as conflict-free
-       past 16 cycles was not settled.
+       taps reaches the output.
+
+       The stale slot adds at most one read round to its group. In a group
+       that the bench counts as conflict-free, the lanes agree on the word of
+       every bank that they share, and only lane 2's bottom row moves. When the
+       stale slot is an odd number of slots away, it has the parity of the top
+       row, and lane 2 asks for no word that it did not ask for before. When
+       it is an even number away, lane 2 asks one bank for a second word, and
+       the group stalls one cycle.
+
+       A stall loads the slot from the group at G+1. After group X stalls,
+       X+1 keeps its older slot, X+2 takes the slot of X+3, and every later
+       group keeps that one until the next stall. Rows advance by at most one
+       from a group to the next, so the next group that can stall is X+1 or
+       one at least two rows past X+3, five or more groups after X.
+
+       Without stalls a pixel leaves 12 cycles after its last group is loaded
+       into G (microarchitecture, section Latency). Fewer than ``LANES``
+       pixels wait ahead of an accepted beat, so at most two groups are formed
+       ahead of that group with ``LANES`` = 3 and one with ``LANES`` = 4.
+       Each stall cycle from the beat's transfer until its last group leaves A
+       adds one cycle. These stalls come from at most eight groups with
+       ``LANES`` = 3 (four in G+1 to A, the one in G and three formed after
+       it) and seven with ``LANES`` = 4. Three stalls in eight groups need a
+       whole row between two of them, among the group in G, the waiting
+       pixels and the beat. That row is either the beat's own, which puts the
+       later stall after the pixel, or a row of at most five pixels, which
+       leaves the beat's row too few groups with lane 2 in the window. Four
+       stalls do not fit in seven groups. The latency is therefore at most
+       12 + 2 + 2 = 16 cycles with ``LANES`` = 3 and 12 + 1 + 3 = 16 with
+       ``LANES`` = 4.
+
+       From random two-state starts (six at seed 1, and seeds 2 and 3) the
+       ``latency_worst`` run passed at both ``LANES`` values, with a stale
+       slot used 335 to 413 times a run. Its worst conflict-free latency rose
+       from 14 to 16 cycles with ``LANES`` = 3 (rows 16 wide, and samples
+       clamped at the top) and from 12 to 15 with ``LANES`` = 4. A sweep of
+       strips of 22 widths from 1 to 128, 40 rows high and clamped at the top,
+       gave the same worst values. In the twelve runs a stale slot was used
+       39 to 240 times a run, the ``strips`` runs rose from 14 to 15 cycles
+       with ``LANES`` = 3 and from 12 to 14 with ``LANES`` = 4, and run
+       lengths changed by up to 379 cycles (``random`` at ``LANES`` = 4).
+
+       From an unknown start the slot keeps its unknown value while
+       ``advance`` stays high, the unknown reaches the arbiter, and 5 of the
+       twelve runs at each ``LANES`` value fail on an unknown
+       ``fill_*_tready``. The ``latency_worst`` run used the unknown slot 566
+       times with ``LANES`` = 3 and 475 times with ``LANES`` = 4, never with
+       an unknown ``advance``, and passed with unchanged latency.
    * - 102 (control draw)
      - Lane 1's quotient register at stage R loads while the pipeline is
        stalled. In a stall, stage R of the quotient takes the bits of the group

@@ -181,6 +181,13 @@ package viu_stimulus_pkg;
       return data;
     endfunction
 
+    // Idle cycles ahead of flow beat index of a strip, low to high
+    static function int beat_gap(int seed, int index, int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(hash(seed, index, 41, 0) % (high - low + 1));
+    endfunction
+
     static function logic [127:0] curve_of(int e0, int e1, int e2, int e3, int e4, int e5, int e6, int e7,
                                               int e8, int e9, int e10, int e11, int e12, int e13, int e14, int e15);
       return {8'(e15), 8'(e14), 8'(e13), 8'(e12), 8'(e11), 8'(e10), 8'(e9), 8'(e8),

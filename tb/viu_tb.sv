@@ -396,6 +396,13 @@ module viu_tb;
   int latency_worst_any;
   longint latency_pixels;
   longint latency_pixels_any;
+  string latency_worst_case;
+  // Latency by case of the latency_worst run
+  string latency_case;
+  int case_worst;
+  string case_worst_pixel;
+  longint case_pixels;
+  longint case_pixels_any;
   longint pixels_out;
   longint pixels_steady;
   longint conflict_estimate;
@@ -502,6 +509,7 @@ module viu_tb;
     t0 = e.accepted_cycle;
     latency = int'(cycle - t0);
     latency_pixels_any++;
+    case_pixels_any++;
     if (latency > latency_worst_any)
       latency_worst_any = latency;
     free = !e.conflict[k]
@@ -512,8 +520,15 @@ module viu_tb;
     if (!free)
       return;
     latency_pixels++;
-    if (latency > latency_worst)
+    case_pixels++;
+    if (latency > case_worst) begin
+      case_worst = latency;
+      case_worst_pixel = $sformatf("strip %0d row %0d pixel %0d, W %0d", e.strip, e.row, 4 * e.beat + k, e.width);
+    end
+    if (latency > latency_worst) begin
       latency_worst = latency;
+      latency_worst_case = latency_case;
+    end
     if (latency > LATENCY_BOUND)
       fail($sformatf("latency %0d cycles for conflict-free pixel %0d of strip %0d row %0d (flow beat at cycle %0d)",
                      latency, 4 * e.beat + k, e.strip, e.row, t0));
@@ -1083,6 +1098,132 @@ module viu_tb;
     drain("latency after fill reset", 20000);
   endtask
 
+  // Cases of the worst conflict-free latency
+
+  strip_config_t case_configs [$];
+  flow_spec_t case_flows [$];
+  int case_gap_low [$];
+  int case_gap_high [$];
+  int case_lead [$];
+
+  // Add a strip to the case, with its flow beats spaced by low to high idle
+  // cycles and lead idle cycles ahead of its configuration beat
+  task automatic case_strip(strip_config_t c, flow_spec_t flow, int gap_low, int gap_high, int lead);
+    case_configs.push_back(c);
+    case_flows.push_back(flow);
+    case_gap_low.push_back(gap_low);
+    case_gap_high.push_back(gap_high);
+    case_lead.push_back(lead);
+  endtask
+
+  // Queue a strip's flow with the spacing that the case asks for
+  task automatic queue_flow_spaced(strip_config_t c, flow_spec_t flow, int gap_low, int gap_high, int lead);
+    int first;
+    first = flow_queue.size();
+    queue_flow(c, flow, c.height, -1, 0, lead);
+    for (int i = first + 1; i < flow_queue.size(); i++)
+      flow_queue[i].gap = viu_stimulus::beat_gap(flow.seed, i - first, gap_low, gap_high);
+  endtask
+
+  // Run the strips of a case and report its worst latency. The whole fill
+  // goes in first and then rests for RESIDENT_MARGIN cycles, so that no
+  // write can be forced and the monitor counts every pixel without a
+  // conflict. A case must stay within 48 rows for the fill to finish.
+  task automatic case_run(string name, int salt);
+    latency_case = name;
+    case_worst = 0;
+    case_worst_pixel = "none";
+    case_pixels = 0;
+    case_pixels_any = 0;
+    $display("[%0d] latency_worst: case %s, %0d strips", cycle, name, case_configs.size());
+    foreach (case_configs[i])
+      queue_fill(texture(salt + i), case_configs[i].height);
+    wait_fill_ahead(4000);
+    repeat (int'(RESIDENT_MARGIN) + 8) @(posedge clk);
+    foreach (case_configs[i])
+      queue_flow_spaced(case_configs[i], case_flows[i], case_gap_low[i], case_gap_high[i], case_lead[i]);
+    drain($sformatf("case %s", name), 20000);
+    $display("latency_worst: case %s worst %0d cycles at %s, %0d of %0d pixels conflict-free",
+             name, case_worst, case_worst_pixel, case_pixels, case_pixels_any);
+    if (case_pixels == 0)
+      fail($sformatf("latency_worst: case %s measured no conflict-free pixel", name));
+    case_configs.delete();
+    case_flows.delete();
+    case_gap_low.delete();
+    case_gap_high.delete();
+    case_lead.delete();
+  endtask
+
+  // Worst conflict-free latency: row ends, masked groups, spaced flow beats
+  // and strip starts, with out_tready always high
+  task automatic run_latency_worst();
+    strip_config_t c;
+    set_traffic(100, 100, 100, 100, 0);
+
+    // Every row width modulo 12, so each lane count meets every row-end group
+    for (int width = 1; width <= 12; width++) begin
+      c = viu_stimulus::make_config(width, 3, 5 * width, 'h1000 * width, 0, 'h0c00 * width, 90,
+                                    viu_stimulus::falling_curve());
+      case_strip(c, flow_of(FLOW_SMOOTH, width, 6 * width - 36, 0, 20 - 3 * width, 0, 0), 0, 0, 0);
+    end
+    case_run("row ends, W 1 to 12", 100);
+
+    // Wide rows ending in one to four pixels of their last beat
+    for (int strip = 0; strip < 8; strip++) begin
+      int widths [8] = '{13, 14, 15, 16, 125, 126, 127, 128};
+      c = viu_stimulus::make_config(widths[strip], 3, (strip < 4) ? 40 : 0, 'h9000 - 'h1400 * strip, 0,
+                                    'h2000 * strip, -40, viu_stimulus::random_curve(seed + strip));
+      case_strip(c, flow_of(FLOW_SMOOTH, 20 + strip, 10 * strip - 40, 8, -30, -8, 0), 0, 0, 0);
+    end
+    case_run("row ends, wide rows", 200);
+
+    // Flow beats one at a time, so that groups form with no beat waiting
+    for (int strip = 0; strip < 8; strip++) begin
+      int widths [8] = '{128, 128, 128, 37, 10, 7, 5, 4};
+      int heights [8] = '{3, 3, 3, 4, 6, 6, 6, 6};
+      int low [8] = '{1, 2, 3, 0, 0, 0, 1, 0};
+      int high [8] = '{1, 2, 3, 3, 2, 3, 1, 1};
+      c = viu_stimulus::make_config(widths[strip], heights[strip], (widths[strip] < 128) ? 30 : 0,
+                                    'h7000, 0, 'h4000, 64, viu_stimulus::falling_curve());
+      case_strip(c, flow_of(FLOW_SMOOTH, 30 + strip, 24, -16, -24, 16, 0), low[strip], high[strip], 0);
+    end
+    case_run("spaced flow beats", 300);
+
+    // Short strips, most of them back to back, each started by its
+    // configuration beat, with vertical flow that clamps every sample at the
+    // top or the bottom
+    for (int strip = 0; strip < 20; strip++) begin
+      int widths [10] = '{4, 5, 7, 9, 128, 1, 6, 13, 64, 3};
+      int vertical;
+      vertical = (strip % 2 == 0) ? -400 : 400;
+      c = viu_stimulus::make_config(widths[strip % 10], 1 + strip % 2, 11 * (strip % 10), 'h8000, 0,
+                                    'h0800 * strip, 32, viu_stimulus::falling_curve());
+      case_strip(c, flow_of(FLOW_SMOOTH, 40 + strip, 0, vertical, 0, vertical, 0), 0, (strip % 3 == 2) ? 2 : 0,
+                 (strip % 5 == 4) ? 30 : 0);
+    end
+    case_run("strip starts", 400);
+
+    // Samples clamped at the top of their reach, which from row 15 on moves
+    // down one row with every row
+    for (int strip = 0; strip < 2; strip++) begin
+      int widths [2] = '{3, 16};
+      c = viu_stimulus::make_config(widths[strip], 24, 10 + 50 * strip, 'h8000, 0, 'h8000, 0,
+                                    viu_stimulus::falling_curve());
+      case_strip(c, flow_of(FLOW_CONSTANT, 0, 16 * strip, -32768, -16 * strip, -32768, 0), 0, 0, 0);
+    end
+    case_run("clamped at the top", 500);
+
+    // Samples clamped to a strip's last row
+    c = viu_stimulus::make_config(7, 24, 90, 'h8000, 0, 'h8000, 0, viu_stimulus::falling_curve());
+    case_strip(c, flow_of(FLOW_CONSTANT, 0, 0, 32767, 0, 32767, 0), 0, 0, 0);
+    c = viu_stimulus::make_config(48, 20, 20, 'h6000, 0, 'h3000, 100, viu_stimulus::falling_curve());
+    case_strip(c, flow_of(FLOW_SMOOTH, 61, -16, 400, 16, 400, 0), 0, 0, 0);
+    case_run("clamped at the bottom", 600);
+
+    $display("latency_worst: worst %0d cycles in case %s, bound %0d", latency_worst, latency_worst_case,
+             LATENCY_BOUND);
+  endtask
+
   // Bank conflicts, forced writes and back-pressure
   task automatic run_conflict();
     strip_config_t c;
@@ -1552,6 +1693,12 @@ module viu_tb;
     latency_worst_any = 0;
     latency_pixels = 0;
     latency_pixels_any = 0;
+    latency_worst_case = "";
+    latency_case = "";
+    case_worst = 0;
+    case_worst_pixel = "";
+    case_pixels = 0;
+    case_pixels_any = 0;
     pixels_out = 0;
     pixels_steady = 0;
     conflict_estimate = 0;
@@ -1599,6 +1746,7 @@ module viu_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "latency_worst": run_latency_worst();
       "conflict": run_conflict();
       "strips": run_strips();
       "edges": run_edges();
