@@ -103,9 +103,11 @@ and the release run is that of release 1.1.
        could arrive out of order, and the full flag could see a code that is
        not adjacent.
      - medium
-     - Every crossing path is bounded to 1.0 ns in both directions, and the
-       spread of arrival times across each Gray bus is measured on the routed
-       design.
+     - Every crossing path is bounded to 1.0 ns, the shorter period, in both
+       directions, and the spread of arrival times across each Gray bus is
+       measured on the routed design and held to the same 1.0 ns. Successive
+       steps of a pointer leave at least that far apart, so a smaller spread
+       keeps them in order at the first stage.
      - timing in ``func`` at the synchronizers' first stages, and the Gray
        bus spread on the routed design (``make measure``); release run: crossings and timing passed, Gray bus spread 17.6 to 49.8 ps at SS
    * - R10

@@ -176,11 +176,19 @@ foreach fifo $fifos {
       }
     }
 
-    # Hold the spread to the launching clock's period
-    # Successive steps of the pointer leave at least one launching period
-    # apart, so a smaller spread keeps them in order at the first stage.
-    # GRAY_SPREAD_LIMIT, in ps, replaces the period for the self-test.
-    set limit [get_property [get_clocks $launch_clock] period]
+    # Hold the spread to the crossing bound, the shorter clock period
+    # The constraints bound every crossing path by the shorter period in both
+    # directions, and the spread is held to the same figure. A spread under
+    # it keeps successive steps in order at the first stage, whichever clock
+    # launches them. GRAY_SPREAD_LIMIT, in ps, replaces the bound for the
+    # self-test.
+    set limit ""
+    foreach clock [all_clocks] {
+      set period [get_property $clock period]
+      if {$limit eq "" || $period < $limit} {
+        set limit $period
+      }
+    }
     if {$limit_override ne ""} {
       set limit $limit_override
     }
