@@ -68,8 +68,13 @@ synth-count:
 # Equivalence of a netlist with the RTL
 # eqcheck refuses paths through links, so it runs in the real folder with
 # its inputs one folder below.
+# EQUIV_RTL_LIST names another RTL, such as the ECO's patched copy, and
+# EQUIV_STAGES the synthesis stages that give the proof its hints.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/eqcheck
+EQUIV_RTL_LIST ?= $(RTL_LIST)
+EQUIV_RTL_FILES = $(shell sed -e 's@//.*@@' -e '/^ *+/d' $(EQUIV_RTL_LIST))
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQCHECK_BUDGET ?= 3600
 EQCHECK_IGNORED ?= TAPCELL* FILLER* DECAP*
 
@@ -77,8 +82,8 @@ equivalence: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top viu $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) -D VIU_LANES=$(LANES) \
-		$(addprefix -I ,$(sort $(dir $(RTL_FILES)))) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	test ! -d $(SYNTH_DIR)/stages || cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
+		$(addprefix -I ,$(sort $(dir $(EQUIV_RTL_FILES)))) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL_FILES)
+	test ! -d $(EQUIV_STAGES) || cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/st
 	tclsh tools/eqcheck_job.tcl netlist $(EQUIV_NETLIST) folder $(EQUIV_DIR) top viu clocks "clk fill_clk" \
 		libraries "$(SYNTH_LIBS) $(MACRO_LIBS)" ignored "$(EQCHECK_IGNORED)" budget $(EQCHECK_BUDGET) threads $(SYNTH_THREADS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
