@@ -124,6 +124,10 @@ A beat with ``flow_tuser`` high is a configuration beat. It is one beat long
 and starts a strip, and you send exactly ``H`` rows of flow beats after it.
 Reserved bits are ignored.
 
+``curve_scale`` is new in release 1.2, the ECO build. In release 1.1 bits
+[40:39] are reserved, and that release computes every strip as release 1.2
+does with ``curve_scale`` at 0. Send 0 there to get the same pixels from both.
+
 =========== ============ =============================================================
 bits        field        format
 =========== ============ =============================================================
@@ -131,7 +135,8 @@ bits        field        format
 [15:7]      reserved
 [31:16]     height_m1    H - 1, unsigned (H is 1 to 65,536)
 [38:32]     col_offset   c0, unsigned, 0 to 127
-[47:39]     reserved
+[40:39]     curve_scale  curve step of 2 >> curve_scale pixels, unsigned, 0 to 3 (release 1.2)
+[47:41]     reserved
 [63:48]     frac_start   interpolation fraction at column 0, unsigned, 16 fraction bits
 [79:64]     frac_step    fraction step a column, signed, 16 fraction bits
 [95:80]     ramp_start   blend ramp at column 0, unsigned, 16 fraction bits

@@ -75,6 +75,10 @@ A beat with ``flow_tuser`` high is a configuration beat. It is one beat long
 and applies to every flow beat that follows it, up to the next configuration
 beat. Reserved bits are ignored.
 
+``curve_scale`` is present from release 1.2, the ECO build. Release 1.1
+reserves bits [47:39] and ignores them, and a configuration beat with
+``curve_scale`` at 0 gives the same pixels in both releases.
+
 =========== ============ ==========================================================
 bits        field        format
 =========== ============ ==========================================================
@@ -82,7 +86,8 @@ bits        field        format
 [15:7]      reserved
 [31:16]     height_m1    H - 1, unsigned
 [38:32]     col_offset   c0, unsigned, 0 to 127
-[47:39]     reserved
+[40:39]     curve_scale  occlusion curve scale, unsigned, 0 to 3 (release 1.2)
+[47:41]     reserved
 [63:48]     frac_start   interpolation fraction at column 0, unsigned, 16 fraction bits
 [79:64]     frac_step    fraction step per column, signed, 16 fraction bits
 [95:80]     ramp_start   blend ramp at column 0, unsigned, 16 fraction bits
@@ -190,9 +195,19 @@ Each image's weight comes from the magnitude of its own flow, through the
 configuration's curve::
 
     m_left  = |left_x| + |left_y|
-    w_left  = curve[min(m_left >> 5, 15)]
+    w_left  = curve[min(m_left >> (5 - curve_scale), 15)]
 
-and alike for the right image. One curve step is 2 pixels of L1 magnitude.
+and alike for the right image. The magnitude has 4 fraction bits, so one
+curve step is 2, 1, 1/2 or 1/4 pixel of L1 magnitude for ``curve_scale`` 0, 1,
+2 or 3, and entry 15 is taken from 30, 15, 7.5 or 3.75 pixels on. A strip with
+small flow can so spread its 16 entries over the magnitudes that it has.
+
+Release 1.1 has no ``curve_scale`` and computes ``curve[min(m_left >> 5,
+15)]``, which is the formula above at ``curve_scale`` 0.
+
+``curve_scale`` is a strip setting, like ``curve``. It applies from the first
+pixel of the strip that its configuration beat starts, and never to a pixel of
+an earlier strip, however many of those are still in the pipeline.
 
 Blend
 ~~~~~
