@@ -211,7 +211,7 @@ ci-early: $(R)/early.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(R)/early.def --out $(CI_DIR)/early
 
 # Run every bench run in the simulator at one lane count
-BENCH_RUNS = workload latency conflict strips edges weights random reset_core reset_fill reset_both
+BENCH_RUNS = workload latency latency_worst conflict strips edges weights random reset_core reset_fill reset_both
 
 sim-all:
 	$(MAKE) --no-print-directory $(addprefix sim-,$(BENCH_RUNS)) SIM_DIR=build/sim/lanes$(LANES)
@@ -221,14 +221,26 @@ ci-lanes:
 	$(MAKE) --no-print-directory sim-all LANES=3
 	$(MAKE) --no-print-directory sim-all LANES=4
 
+# Prove the blend quotient mutant harmless
+# The proof fails when either engine leaves it undecided.
+FORMAL_DIR = build/formal
+
+.PHONY: formal
+
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	python3 tests/formal/blend_quotient.py $(FORMAL_DIR)
+
 # Run everything that CI checks
-ci: ci-lanes ci-bench ci-flow ci-equivalence ci-early
+ci: ci-lanes ci-bench ci-eco-bench ci-flow ci-equivalence ci-early formal
 
 # Run the whole sign-off on the routed design
 # Every step runs even when an earlier one fails, so that one run shows
 # every failure. The target fails if any step failed, and the sign-off
 # command counts as passed only with SIGNOFF PASS, since an open list also
 # exits 0.
+# Release 1.1 is signed off first, then the ECO on its layout, which is
+# release 1.2.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="$$failed finish"; \
@@ -238,6 +250,7 @@ signoff:
 	$(MAKE) --no-print-directory measure || failed="$$failed measure"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST_DEF=$(R)/final.def || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(R)/final.def || failed="$$failed reset-sim"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -406,16 +419,19 @@ measure-selftest: $(R)/5_3_detail.odb
 	$(call measure_fails,PLACED_CELL_LIMIT=1000,hold_buffers,low_cell_limit,placed standard cells. above 1000)
 
 # Hand-off views
-# The views come from the final database as it stands. To use a database
-# that make would otherwise rebuild, run `make -o $(R)/final.odb views`.
+# The views come from the final database as it stands, which is the ECO
+# layout of release 1.2. VIEWS_RESULTS = build/flow gives those of release
+# 1.1. To use a database that make would otherwise rebuild, run
+# `make -o $(VIEWS_RESULTS)/final.odb views`.
+VIEWS_RESULTS ?= build/eco/flow
 VIEWS ?= build/views
 VIEWS_RUN = $(VIEWS)/run
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS = SS TT FF
 VIEWS_PORTS = $(VIEWS_RUN)/ports.txt
 VIEWS_MODEL_SDC = $(VIEWS_RUN)/model_sdc
-VIEWS_SESSION = FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/views.tcl
-VIEWS_INPUTS = $(R)/final.odb flow/views.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl
+VIEWS_SESSION = FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/views.tcl
+VIEWS_INPUTS = $(VIEWS_RESULTS)/final.odb flow/views.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl
 VIEWS_SDC = $(addprefix $(VIEWS)/,viu_func.sdc viu_shift.sdc)
 VIEWS_SDC_RUN = $(VIEWS_RUN)/sdc
 VIEWS_SDC_RECORDS = $(foreach mode,func shift,$(VIEWS_SDC_RUN)/project_$(mode)_SS.txt $(VIEWS_SDC_RUN)/project_$(mode)_FF.txt)
@@ -447,7 +463,7 @@ list_ports = awk '/^ *(wire|endmodule)/ {exit} \
 
 # $(call check_netlist,NETLIST,PORTS) holds the ports to the final DEF's
 # signal pins and fails on a physical-only cell
-check_netlist = awk -v ports=$(2) -v def=$(R)/final.def ' \
+check_netlist = awk -v ports=$(2) -v def=$(VIEWS_RESULTS)/final.def ' \
 	BEGIN { \
 	  while ((getline line < ports) > 0) bits++; \
 	  while ((getline line < def) > 0) { \
@@ -467,7 +483,7 @@ check_netlist = awk -v ports=$(2) -v def=$(R)/final.def ' \
 
 # $(call check_lef,LEF,PORTS) looks for every port as a PIN, the final DEF's
 # M9 supply pins and obstructions on M1 to M7
-check_lef = awk -v ports=$(2) -v def=$(R)/final.def ' \
+check_lef = awk -v ports=$(2) -v def=$(VIEWS_RESULTS)/final.def ' \
 	BEGIN { \
 	  while ((getline line < ports) > 0) {split(line, field, " "); wanted[field[2]] = toupper(field[1]); count++} \
 	  while ((getline line < def) > 0) { \
@@ -622,7 +638,7 @@ check_gds = python3 -c 'import sys, klayout.db as db; \
 
 # Write the abstract and the netlist
 $(VIEWS)/viu.lef $(VIEWS)/viu.v &: $(VIEWS_INPUTS) | $(VIEWS_RUN)
-	@echo "views: abstract and netlist from $(R)/final.odb"
+	@echo "views: abstract and netlist from $(VIEWS_RESULTS)/final.odb"
 	$(VIEWS_SESSION) 2>&1 | tee $(VIEWS_RUN)/layout.log
 	@$(call list_ports,$(VIEWS)/viu.v,$(VIEWS_PORTS))
 	@$(call check_netlist,$(VIEWS)/viu.v,$(VIEWS_PORTS))
@@ -647,7 +663,7 @@ $(VIEWS)/viu_%.spef $(VIEWS)/viu_%.lib: $(VIEWS_INPUTS) $(VIEWS_MODEL_SDC)/viu_f
 
 # $(call views_timing,CORNER,SDC,RECORD) records the port slacks of the
 # final database at one corner
-views_timing = VIEWS_CORNER=$(1) VIEWS_SDC=$(2) VIEWS_RECORD=$(3) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) \
+views_timing = VIEWS_CORNER=$(1) VIEWS_SDC=$(2) VIEWS_RECORD=$(3) FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) \
 	$(PNR) -exit flow/views_timing.tcl 2>&1 | tee $(basename $(3)).log
 
 # Time the project's constraints of a mode at SS and FF
@@ -687,15 +703,15 @@ $(VIEWS_SDC_RUN)/%.checked: $(VIEWS)/viu_%.sdc $(VIEWS_SDC_RUN)/project_%_SS.txt
 # GDS view, and the target stops with the reason.
 $(VIEWS)/viu.gds: FORCE | $(VIEWS_RUN)
 	@rm -f $@
-	@if [ ! -s $(R)/final.gds ]; then \
-	  echo "views: FAIL there is no GDS view, because $(R)/final.gds has not been merged"; \
-	  if [ -s $(R)/merge_gds.log ]; then echo "views: the GDS merge stopped with: $$(grep -m 1 . $(R)/merge_gds.log)"; \
-	  else echo "views: make finish merges it"; fi; \
+	@if [ ! -s $(VIEWS_RESULTS)/final.gds ]; then \
+	  echo "views: FAIL there is no GDS view, because $(VIEWS_RESULTS)/final.gds has not been merged"; \
+	  if [ -s $(VIEWS_RESULTS)/merge_gds.log ]; then echo "views: the GDS merge stopped with: $$(grep -m 1 . $(VIEWS_RESULTS)/merge_gds.log)"; \
+	  else echo "views: make finish (release 1.1) or make eco-finish (release 1.2) merges it"; fi; \
 	  echo "views: make views-without-gds builds the other views"; \
 	  exit 1; \
 	fi
-	@if [ $(R)/final.gds -ot $(R)/final.odb ]; then echo "views: FAIL $(R)/final.gds is older than final.odb"; exit 1; fi
-	cp $(R)/final.gds $@
+	@if [ $(VIEWS_RESULTS)/final.gds -ot $(VIEWS_RESULTS)/final.odb ]; then echo "views: FAIL $(VIEWS_RESULTS)/final.gds is older than final.odb"; exit 1; fi
+	cp $(VIEWS_RESULTS)/final.gds $@
 	@$(call check_gds,$@)
 
 # Show that each view check fails on a broken copy
@@ -745,3 +761,114 @@ views-selftest: views-without-gds $(VIEWS_PORTS)
 	  cell.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[1])' $(VIEWS_SELFTEST)/other_top.gds
 	$(call views_fails,other_top,$(call check_gds,$(VIEWS_SELFTEST)/other_top.gds),top cells other)
 	@echo "views-selftest: every check failed on its broken copy"
+
+# Release 1.2 ECO
+# The frozen RTL, model and testbench are copied and patched in a tree of
+# their own, so that the frozen sources and the 1.1 layout stay as they are.
+ECO_DIR = build/eco
+ECO_TREE = $(ECO_DIR)/tree
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.vh) $(wildcard model/*) $(wildcard tb/*)
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+
+.PHONY: eco-tree eco-synth
+
+eco-tree: $(ECO_TREE)/rtl/files.f
+
+# Copy and patch the frozen sources
+$(ECO_DIR)/tree.sum: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_PATCHES) $(ECO_SOURCES) > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(ECO_TREE)/rtl/files.f: $(ECO_DIR)/tree.sum
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl model tb $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -e 's@^+incdir+rtl@+incdir+$(ECO_TREE)/rtl@' -e 's@^rtl/@$(ECO_TREE)/rtl/@' rtl/files.f > $@
+
+# Synthesize the patched RTL
+eco-synth: $(ECO_TREE)/rtl/files.f
+	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_TREE)/rtl/files.f SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# Derive the patch from the frozen layout's netlist
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+ECO_THREADS ?= 8
+
+.PHONY: eco eco-finish
+
+$(ECO_DIR)/frozen.v: $(R)/final.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(R)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/frozen.v eco/derive_patch.py | $(KIT)/config.mk
+	python3 eco/derive_patch.py $< $@ $(ECO_LIBERTY) 2>&1 | tee $(ECO_DIR)/derive_patch.log
+	@test -s $@
+
+# Apply the patch to the routed 1.1 layout
+ECO_INPUTS = $(R)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_COMMON) flow/constraints.tcl eco/curve_scale.tcl $(SDC_FILES)
+
+$(ECO_FLOW)/eco.sum: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_INPUTS) > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.sum
+	@mkdir -p $(@D)
+	@echo "flow: curve scale ECO"
+	FLOW_RESULTS=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(R)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  $(PNR) -exit eco/curve_scale.tcl 2>&1 | tee $(ECO_FLOW)/eco.log
+	@test -s $@
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/merge_gds.tcl
+	FLOW_RESULTS=$(ECO_FLOW) tclsh flow/merge_gds.tcl 2>&1 | tee $(ECO_FLOW)/merge_gds.log
+	@test -s $@
+
+eco: $(ECO_FLOW)/final.odb
+
+eco-finish: $(ECO_FLOW)/final.gds
+
+# Sign off the ECO layout and run the project checks on it
+# The floorplan check reads the ECO's final DEF as a placed design, and the
+# measurements and netlist simulations take its database as it stands.
+ECO_SIGNOFF_CONFIG = signoff/viu_eco.toml
+ECO_NETSIM = $(ECO_DIR)/netsim
+
+.PHONY: eco-signoff eco-check-floorplan ci-eco-bench
+
+eco-signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-finish eco-synth eco-tree || failed="$$failed eco-build"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(ECO_DIR)/signoff.log || failed="$$failed eco-sign-off"; \
+	$(MAKE) --no-print-directory eco-check-floorplan || failed="$$failed eco-check-floorplan"; \
+	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb || failed="$$failed eco-measure"; \
+	$(MAKE) --no-print-directory scan-sim NETLIST_DEF=$(ECO_FLOW)/final.def NETSIM_DIR=$(ECO_NETSIM) || failed="$$failed eco-scan-sim"; \
+	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(ECO_FLOW)/final.def NETSIM_DIR=$(ECO_NETSIM) || failed="$$failed eco-reset-sim"; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff: every step passed"
+
+eco-check-floorplan: $(ECO_FLOW)/final.odb
+	CHECK_KIND=floorplan CHECK_DEF=$(R)/1_floorplan.def $(CHECK_FLOORPLAN)
+	CHECK_KIND=placed CHECK_DEF=$(ECO_FLOW)/final.def $(CHECK_FLOORPLAN)
+
+# Run the patched RTL's bench, mutants and coverage
+ci-eco-bench: $(ECO_TREE)/rtl/files.f $(KIT)/config.mk
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_bench
+
+# Prove the ECO layout's netlist equal to the patched RTL
+$(ECO_DIR)/final.v: $(ECO_FLOW)/final.odb flow/write_netlist.tcl
+	NETLIST_DEF=$(ECO_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+.PHONY: eco-equivalence
+
+# The inner make takes the netlist as it stands, so that it never reaches
+# back into the layout stages.
+eco-equivalence: $(ECO_DIR)/final.v $(ECO_TREE)/rtl/files.f
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/final.v equivalence EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
+	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/eqcheck
