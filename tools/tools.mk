@@ -93,7 +93,9 @@ equivalence: $(EQUIV_NETLIST)
 # the simulator's own exit status, which is 1 on $error or a failed assertion.
 SIM_SEED ?= 1
 SIM_DIR ?= build/sim
-SIM_MODELS = $(wildcard model/*.v model/*.sv)
+SIM_MODELS ?= $(wildcard model/*.v model/*.sv)
+SIM_TB ?= $(wildcard tb/*.sv)
+SIM_PLUSARGS ?=
 SIM_INCLUDES = $(addprefix -I ,$(sort $(dir $(RTL_FILES))))
 simulate = { $(SIM) -f $(1) --top $(2) --seed $(3) -DVIU_LANES=$(LANES) $(SIM_INCLUDES) $(4) 2>&1; \
 	echo $$? > $(5).status; } | tee $(5); exit $$(cat $(5).status)
@@ -108,8 +110,8 @@ sim-unit-%: tests/unit/%_tb.sv
 # Run one test of the top-level bench, as sim-TEST
 sim-%:
 	@mkdir -p $(SIM_DIR)
-	@echo $(RTL_FILES) $(SIM_MODELS) $(wildcard tb/*.sv) | tr ' ' '\n' > $(SIM_DIR)/viu_tb.f
-	@$(call simulate,$(SIM_DIR)/viu_tb.f,viu_tb,$(SIM_SEED),+test=$*,$(SIM_DIR)/$*.log)
+	@echo $(RTL_FILES) $(SIM_MODELS) $(SIM_TB) | tr ' ' '\n' > $(SIM_DIR)/viu_tb.f
+	@$(call simulate,$(SIM_DIR)/viu_tb.f,viu_tb,$(SIM_SEED),+test=$* $(SIM_PLUSARGS),$(SIM_DIR)/$*.log)
 	@tail -n 1 $(SIM_DIR)/$*.log | grep -qx "BENCH PASS" || { echo "simulation: test $* did not pass"; exit 1; }
 
 # Netlist simulation
