@@ -71,7 +71,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_worst",
       "+test=conflict",
       "+test=strips",
       "+test=edges",

@@ -153,6 +153,32 @@ and the release run is that of release 1.1.
      - Each strip's base is the previous base plus the previous height. The
        fill's ``tuser`` word only finds the first strip after a reset.
      - strips (eight strips of 8 rows with the fills far ahead); release run: strips passed
+   * - V1
+     - Control mutant 97 lengthened the worst conflict-free latency of the
+       ``strips`` runs from 14 to 15 cycles without failing a run, and no run
+       held every pixel of the longest-waiting cases to the bound.
+     - medium
+     - The cases with the longest wait were derived from the grouping logic
+       (row ends, masked groups, groups formed with no beat waiting, strip
+       starts), and each of their conflict-free pixels is held to 16 cycles.
+       The mutant's worst is 16 cycles, and the verification notes give why
+       no case reaches 17.
+     - latency (with the ``latency_worst`` cases); 14 cycles at ``LANES`` = 3 and 12 at ``LANES`` = 4
+   * - V2
+     - The proof on which the judgement of mutant 102 rests was run by
+       neither make nor CI.
+     - low
+     - ``make formal`` runs it, CI runs it, and an undecided engine fails it.
+     - ``make formal`` in CI
+   * - V3
+     - The Gray spread script held the write pointers to their launching
+       period of 1.25 ns, while this table bounds every crossing to 1.0 ns.
+     - low
+     - The script holds every Gray bus to the shorter period, 1.0 ns, which
+       is the crossing bound of the constraints (R9).
+     - Gray spread in ``make measure`` on both release layouts
+
+Rows V1 to V3 are the findings of the review of release 1.1.
 
 The review also recomputed the bank map, the merging of equal reads, the
 ring size, the port bandwidth, the output packing, the outline, the pins per

@@ -1745,7 +1745,10 @@ module viu_tb;
 
     case (test_name)
       "workload": run_workload();
-      "latency": run_latency();
+      "latency": begin
+        run_latency();
+        run_latency_worst();
+      end
       "latency_worst": run_latency_worst();
       "conflict": run_conflict();
       "strips": run_strips();
