@@ -211,7 +211,7 @@ ci-early: $(R)/early.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(R)/early.def --out $(CI_DIR)/early
 
 # Run every bench run in the simulator at one lane count
-BENCH_RUNS = workload latency latency_worst conflict strips edges weights random reset_core reset_fill reset_both
+BENCH_RUNS = workload latency conflict strips edges weights random reset_core reset_fill reset_both
 
 sim-all:
 	$(MAKE) --no-print-directory $(addprefix sim-,$(BENCH_RUNS)) SIM_DIR=build/sim/lanes$(LANES)
@@ -232,7 +232,7 @@ formal:
 	python3 tests/formal/blend_quotient.py $(FORMAL_DIR)
 
 # Run everything that CI checks
-ci: ci-lanes ci-bench ci-eco-bench ci-flow ci-equivalence ci-early formal
+ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal
 
 # Run the whole sign-off on the routed design
 # Every step runs even when an earlier one fails, so that one run shows
@@ -872,3 +872,49 @@ $(ECO_DIR)/final.v: $(ECO_FLOW)/final.odb flow/write_netlist.tcl
 eco-equivalence: $(ECO_DIR)/final.v $(ECO_TREE)/rtl/files.f
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/final.v equivalence EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
 	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/eqcheck
+
+# Run the workload and latency at every other curve scale
+# The bench only notes a rate under the goal, so the run's figures are held
+# to the specification here: at least 0.8 pixels per lane and cycle, and at
+# most 16 cycles of conflict-free latency.
+ECO_SCALES = 1 2 3
+ECO_RATE_GOAL = 0.8
+ECO_LATENCY_BOUND = 16
+ECO_SIM = $(MAKE) --no-print-directory RTL_LIST=$(ECO_TREE)/rtl/files.f \
+	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
+
+# $(call check_figures,LOG,LIMIT NAME) holds a run's figures to the goals
+check_figures = awk -v rate_goal=$(ECO_RATE_GOAL) -v latency_bound=$(ECO_LATENCY_BOUND) \
+	'/^FIGURE pixels_per_lane_cycle / {rate = $$3; rates++} /^FIGURE latency_cycles / {latency = $$3; latencies++} \
+	END { \
+	  if (!latencies) {print "eco-scales: FAIL " FILENAME " gives no latency"; exit 1} \
+	  if (latency > latency_bound) {print "eco-scales: FAIL " FILENAME ": latency " latency " cycles over " latency_bound; exit 1} \
+	  if (rates && rate < rate_goal) {print "eco-scales: FAIL " FILENAME ": " rate " pixels per lane and cycle under " rate_goal; exit 1} \
+	  print "eco-scales: " FILENAME ": latency " latency " cycles" (rates ? ", " rate " pixels per lane and cycle" : "")}' $(1)
+
+.PHONY: eco-scales eco-scales-selftest
+
+eco-scales: $(ECO_TREE)/rtl/files.f
+	@for scale in $(ECO_SCALES); do \
+	  for run in workload latency; do \
+	    $(ECO_SIM) sim-$$run SIM_PLUSARGS=+curve_scale=$$scale SIM_DIR=$(ECO_DIR)/sim/scale$$scale > /dev/null || \
+	      { echo "eco-scales: $$run at curve_scale $$scale did not pass"; exit 1; }; \
+	    $(call check_figures,$(ECO_DIR)/sim/scale$$scale/$$run.log) || exit 1; \
+	  done; \
+	done
+
+# Show that the figure check fails on a rate goal of 0.99
+eco-scales-selftest: $(ECO_TREE)/rtl/files.f
+	@test -s $(ECO_DIR)/sim/scale1/workload.log || { echo "eco-scales-selftest: run make eco-scales first"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-scales-check ECO_RATE_GOAL=0.99 > $(ECO_DIR)/sim/selftest.log 2>&1; then \
+	  echo "eco-scales-selftest: the check passed a rate goal of 0.99"; exit 1; \
+	elif grep -q "under 0.99" $(ECO_DIR)/sim/selftest.log; then \
+	  echo "eco-scales-selftest: the check failed on a rate goal of 0.99 as it must"; \
+	else \
+	  cat $(ECO_DIR)/sim/selftest.log; echo "eco-scales-selftest: the check failed for another reason"; exit 1; \
+	fi
+
+.PHONY: eco-scales-check
+
+eco-scales-check:
+	@$(call check_figures,$(ECO_DIR)/sim/scale1/workload.log)

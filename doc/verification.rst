@@ -190,7 +190,7 @@ review.
      - R3, R6
      -
    * - ``latency_worst``
-     - The conflict-free cases with the longest wait: row ends at every width from 1 to 16 and from 125 to 128, flow beats one at a time with gaps of up to 3 cycles, 20 short strips back to back, and samples clamped at the top and bottom of their reach. Every conflict-free pixel is held to 16 cycles.
+     - Run at the end of ``latency`` too, since the sign-off command takes at most 12 runs. The conflict-free cases with the longest wait: row ends at every width from 1 to 16 and from 125 to 128, flow beats one at a time with gaps of up to 3 cycles, 20 short strips back to back, and samples clamped at the top and bottom of their reach. Every conflict-free pixel is held to 16 cycles.
      - R3
      -
    * - ``conflict``
@@ -226,8 +226,8 @@ review.
      - R7
      -
 
-The ``latency_worst`` run drives the cases in which a conflict-free pixel
-waits longest. The longest wait with ``LANES`` = 3 comes when a row's first
+The ``latency_worst`` run, which also ends every ``latency`` run, drives the
+cases in which a conflict-free pixel waits longest. The longest wait with ``LANES`` = 3 comes when a row's first
 beat arrives while the last pixels of the row before still wait in the skid.
 Those pixels issue first as a masked group, and the beat needs two more
 groups. The run sends rows of every width from 1 to 16 and from 125 to 128,
@@ -436,6 +436,64 @@ wide and 8,200 rows high, where the flow waits for the fill on every row and
 forced writes come often. It does so at seeds 1 to 5 and at all four periods
 in that build, and in the simulator on the copy at both ``LANES`` values
 except at seed 5 with ``LANES`` = 4.
+
+Release 1.2 runs
+----------------
+
+The release 1.2 bench is the bench above with ``eco/bench.patch`` applied
+in ``build/eco/tree``, and its model takes ``eco/model.patch``. With
+``+curve_scale=N`` every configuration beat of the runs above carries that
+scale. At the default of 0 each of them prints the same log, line for line,
+as the 1.1 bench on the 1.1 RTL.
+
+=================== ===================================================================
+run                 what it covers
+=================== ===================================================================
+``scale``           One strip a scale, 56 pixels wide and 4 rows. The magnitudes are 0,
+                    then just below and at each of the 16 step boundaries, then around
+                    powers of two up to 65,536, with every sign of x and y over the four
+                    rows. The two images take different magnitudes, and the curve has 16
+                    different entries, so a wrong entry on either image changes the pixel.
+``scale_switch``    13 strips back to back, whose order covers all 12 ordered pairs of
+                    different scales, each with its own curve, in three passes: at full
+                    rate, reversed under output back-pressure, and with the output held at
+                    each strip end. The run fails if a configuration beat arrives with
+                    nothing of the strip before in flight, or if a pixel next to a switch
+                    would not change with the scale.
+=================== ===================================================================
+
+``make eco-scales`` runs ``workload`` and ``latency`` at scales 1, 2 and 3 and
+holds their figures to 0.8 pixels per lane and cycle and 16 cycles (``make
+eco-scales-selftest`` shows the check failing on a goal of 0.99). Every scale
+gives 0.9567 pixels per lane and cycle and a worst latency of 14 cycles at
+``LANES`` = 3, and 0.9691 and 12 at ``LANES`` = 4, as at scale 0.
+
+On broken copies of the 1.2 RTL, ``scale`` and ``scale_switch`` both fail
+when the scale bits are ignored (as in release 1.1), applied a strip late or
+swapped, and when the magnitude loses the sign carry of y. Only
+``scale_switch`` fails when the scale is taken as the configuration beat
+arrives rather than when it is applied, or applied 4 cycles late, and only
+``scale`` fails when saturation misses the top 3 bits.
+
+These are weaknesses of the new runs:
+
+* A scale taken too early shows only where a pixel of the strip before has
+  not reached the weight lookup when the next configuration beat arrives.
+  The broken copy was caught on 21 of 36 switches at ``LANES`` = 3 and 13 of
+  36 at ``LANES`` = 4.
+* A scale applied 1 to 3 cycles late changes no pixel, because the first
+  group of a new strip reaches the lookup at least 3 cycles after the
+  configuration is applied. No stimulus can show it.
+* ``scale_switch`` keeps magnitudes between 2 and 7.4 pixels, so saturation
+  errors are caught by ``scale`` alone.
+* The new runs use flat images and a ramp of 128. Other ramps and real image
+  content meet the non-zero scales only in the runs above at
+  ``+curve_scale=N``, whose curves repeat entries.
+
+The release 1.2 sign-off configuration runs ``scale`` and ``scale_switch`` in
+place of the two second-seed runs of release 1.1, since the sign-off command
+takes at most 12 runs. The second seeds stay in the 1.1 configuration, on
+the frozen RTL.
 
 What is not covered
 -------------------

@@ -71,7 +71,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=latency_worst",
       "+test=conflict",
       "+test=strips",
       "+test=edges",
@@ -80,12 +79,8 @@
       "+test=reset_core",
       "+test=reset_fill",
       "+test=reset_both",
-      "+test=strips +seed=2",
-      "+test=reset_fill +seed=2",
       "+test=scale",
-      "+test=scale_switch",
-      "+test=workload +curve_scale=3",
-      "+test=latency +curve_scale=3"
+      "+test=scale_switch"
     ]
   },
   "spec": "doc/specification.rst",
