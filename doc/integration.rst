@@ -56,6 +56,10 @@ What the block expects of the host
      - the later strips read the wrong window rows
    * - the restart below after each reset
      - the block discards the streams, or the fill stays a strip ahead
+   * - ``curve_scale`` (configuration bits [40:39]) at the value that you
+       mean, from release 1.2 on
+     - release 1.1 ignores these bits, and release 1.2 reads them, so a host
+       that wrote junk into the reserved bits gets other occlusion weights
 
 Ports and budgets
 -----------------
@@ -239,10 +243,11 @@ the chip's supply to them from above. Below M9 the block has its own grid
 down to the M1 and M2 rails and the macros (see the viu power grid).
 
 The specification allows a static drop of 3% on each supply net inside the
-block, at the slow corner (0.63 V, 100 C). The sign-off run of release 1.1
-measures 8.04 mV (1.28%) on VDD and 9.57 mV (1.52%) on VSS at SS, with each
+block, at the slow corner (0.63 V, 100 C). The sign-off runs of releases 1.1
+and 1.2 both measure 8.04 mV (1.28%) on VDD and 9.57 mV (1.52%) on VSS at SS, with each
 net fed over its twelve M9 straps, on the workload's activity, while the
-block draws 90.98 mW (71.27 mW of it the macros, an estimate). The drop in
+block draws 90.98 mW in release 1.1 and 91.00 mW in release 1.2 (71.27 mW
+of it the macros, an estimate). The drop in
 the chip's grid above the M9 pins adds to the block's own, so your grid has
 the remaining 1.5% of the supply. The power and drop rest on the macros'
 estimated power.
@@ -251,9 +256,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the block's views into ``build/views/`` from the routed
-and filled database of the flow (``build/flow/final.odb``). If make would
-rebuild that database because an input changed, you keep the one that
-exists with ``make -o build/flow/final.odb views``. Each view is checked in
+and filled database of release 1.2, the curve scale ECO
+(``build/eco/flow/final.odb``). ``make views VIEWS_RESULTS=build/flow``
+writes those of release 1.1 instead. If make would rebuild the database
+because an input changed, you keep the one that exists with ``make -o
+build/eco/flow/final.odb views``. Each view is checked in
 the step that writes it, and a failed check stops make.
 
 ================================================= ================================================

@@ -133,5 +133,8 @@ drop is 8.04 mV on VDD (1.28%) and 9.57 mV on VSS (1.52%), against the
 limit of 3%. The figures rest on the macros' estimated power, so they are
 estimates as well.
 
+Release 1.2, the curve scale ECO on that layout, draws 91.00 mW, 19.73 mW
+of it in the standard cells, with the same drop on both nets.
+
 Release 1.0, measured the same way at SS, drew 91.12 mW, 19.85 mW of it in
 the standard cells, and dropped 8.01 mV on VDD and 9.49 mV on VSS.

@@ -32,6 +32,9 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `macro_hold`_ HB ports   ECO           +36.1 ps  0         +12.4 ps n/a        0 (router) n/a
 `macro_hold`_ recorded   sign-off      +62.4 ps  0         +10.0 ps 0          0          21,225 um2 (58%)
 `release_1_1`_           sign-off      +62.4 ps  0         +10.0 ps 0          0          21,225 um2 (58%)
+`eco_curve_scale`_ 1     ECO           -10.5 ps  n/a       +7.8 ps  n/a        0 (router) n/a
+`eco_curve_scale`_ 2     ECO           +6.7 ps   0         +7.8 ps  n/a        0 (router) n/a
+`eco_curve_scale`_ 2     sign-off      +18.0 ps  0         +10.0 ps 0          0          21,258 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -47,6 +50,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_0: release_1_0.rst
 .. _macro_hold: macro_hold.rst
 .. _release_1_1: release_1_1.rst
+.. _eco_curve_scale: eco_curve_scale.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -71,7 +75,11 @@ release run from a clean checkout with the views. ``macro_hold`` diagnoses
 the hold buffers at the macros' write data on release 1.0, and records the
 fix, the variants that were run to the ECO stage and the recorded sign-off
 run that followed. ``release_1_1`` is the release run of release 1.1 with
-its before-and-after table against 1.0.
+its before-and-after table against 1.0. ``eco_curve_scale`` records the
+curve scale ECO of release 1.2 on the 1.1 layout: the derivation of the
+patch, its first stage run that missed setup, the run that met it, and the
+ECO configuration's recorded sign-off run. Its ECO rows are the stage's own
+extraction.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 

@@ -16,3 +16,20 @@ viu,setup_slack_ns,0.06243
 viu,synth_cells,57547
 viu,timed_endpoints,47574
 viu,wire_length_um,428108
+viu_eco,bench_latency_cycles,14
+viu_eco,bench_pixels_per_lane_cycle,0.9567
+viu_eco,bench_workload_end_ns,4656.5
+viu_eco,bench_workload_start_ns,376.5
+viu_eco,cell_area_um2,10021.6
+viu_eco,core_area_um2,36954.5
+viu_eco,die_area_um2,37807.1
+viu_eco,excepted_endpoints,8744
+viu_eco,exceptions,11
+viu_eco,hold_slack_ns,0.010005
+viu_eco,max_delays_ns,1
+viu_eco,period_ns,1
+viu_eco,power_mw,91.0025
+viu_eco,setup_slack_ns,0.018021
+viu_eco,synth_cells,57598
+viu_eco,timed_endpoints,47582
+viu_eco,wire_length_um,429297

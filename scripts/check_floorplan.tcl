@@ -79,6 +79,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # Leave out the filler of a finished layout, such as the ECO's
+    continue
   } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
