@@ -221,7 +221,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
    function automatic image_spec_t random_image(int salt);
      image_spec_t image;
      image.kind = IMAGE_RANDOM;
-@@ -1450,6 +1471,196 @@ module viu_tb;
+@@ -1450,6 +1471,202 @@ module viu_tb;
      drain("small weights", 20000);
    endtask
  
@@ -236,20 +236,26 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
 +  endfunction
 +
 +  // Count the wrong curve entries, on either image, that leave a split_image pixel unchanged
++  // Each loop runs over every pair or triple at once, so that a simulator
++  // that unrolls short loops leaves these as loops.
 +  function automatic int blind_entries(logic [127:0] curve, int r, logic [15:0] value);
++    logic [15:0] pixels [256];
 +    int count;
++    for (int pair = 0; pair < 256; pair++)
++      pixels[pair] = split_pixel(value, int'(curve[8 * (pair / 16) +: 8]), int'(curve[8 * (pair % 16) +: 8]), r);
 +    count = 0;
-+    for (int left = 0; left < 16; left++)
-+      for (int right = 0; right < 16; right++) begin
-+        logic [15:0] pixel;
-+        pixel = split_pixel(value, int'(curve[8 * left +: 8]), int'(curve[8 * right +: 8]), r);
-+        for (int other = 0; other < 16; other++) begin
-+          if (other != left && split_pixel(value, int'(curve[8 * other +: 8]), int'(curve[8 * right +: 8]), r) == pixel)
-+            count++;
-+          if (other != right && split_pixel(value, int'(curve[8 * left +: 8]), int'(curve[8 * other +: 8]), r) == pixel)
-+            count++;
-+        end
-+      end
++    for (int triple = 0; triple < 4096; triple++) begin
++      int left;
++      int right;
++      int other;
++      left = triple / 256;
++      right = (triple / 16) % 16;
++      other = triple % 16;
++      if (other != left && pixels[16 * other + right] == pixels[16 * left + right])
++        count++;
++      if (other != right && pixels[16 * left + other] == pixels[16 * left + right])
++        count++;
++    end
 +    return count;
 +  endfunction
 +
@@ -418,7 +424,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
    // Random strips under random throttles on every stream
    task automatic run_random();
      strip_config_t c;
-@@ -1642,6 +1853,8 @@ module viu_tb;
+@@ -1642,6 +1859,8 @@ module viu_tb;
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.0;
@@ -427,7 +433,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      void'($urandom(seed));
      clk_period = period_ns * 1ns;
      fill_phase = 1ps * $urandom_range(1249, 1);
-@@ -1729,6 +1942,12 @@ module viu_tb;
+@@ -1729,6 +1948,12 @@ module viu_tb;
      out_tready = 1'b1;
      $display("viu_tb: test %s, seed %0d, LANES %0d, clk %0.3f ns, fill_clk 1.250 ns from %0.3f ns",
               test_name, seed, LANES, clk_period / 1.0ns, fill_phase / 1.0ns);
@@ -440,7 +446,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
  
      // Start from both resets
      clocks_running = 1;
-@@ -1754,6 +1973,8 @@ module viu_tb;
+@@ -1754,6 +1979,8 @@ module viu_tb;
        "strips": run_strips();
        "edges": run_edges();
        "weights": run_weights();
