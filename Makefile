@@ -871,7 +871,7 @@ $(ECO_DIR)/final.v: $(ECO_FLOW)/final.odb flow/write_netlist.tcl
 # back into the layout stages.
 eco-equivalence: $(ECO_DIR)/final.v $(ECO_TREE)/rtl/files.f
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/final.v equivalence EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
-	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/eqcheck
+	  EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/equivalence
 
 # Run the workload and latency at every other curve scale
 # The bench only notes a rate under the goal, so the run's figures are held

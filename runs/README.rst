@@ -35,6 +35,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `eco_curve_scale`_ 1     ECO           -10.5 ps  n/a       +7.8 ps  n/a        0 (router) n/a
 `eco_curve_scale`_ 2     ECO           +6.7 ps   0         +7.8 ps  n/a        0 (router) n/a
 `eco_curve_scale`_ 2     sign-off      +18.0 ps  0         +10.0 ps 0          0          21,258 um2 (58%)
+`release_1_2`_           sign-off      +18.0 ps  0         +10.0 ps 0          0          21,258 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -51,6 +52,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _macro_hold: macro_hold.rst
 .. _release_1_1: release_1_1.rst
 .. _eco_curve_scale: eco_curve_scale.rst
+.. _release_1_2: release_1_2.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -79,7 +81,8 @@ its before-and-after table against 1.0. ``eco_curve_scale`` records the
 curve scale ECO of release 1.2 on the 1.1 layout: the derivation of the
 patch, its first stage run that missed setup, the run that met it, and the
 ECO configuration's recorded sign-off run. Its ECO rows are the stage's own
-extraction.
+extraction. ``release_1_2`` is the release run of both configurations from
+a clean checkout, with the views.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 

@@ -43,8 +43,8 @@ Before the patch was written, the script simulated each patched lookup at
 the four scales and checked every index net against ``min(m >> (5 - s),
 15)``. The sign-off equivalence check proved the ECO layout's netlist equal
 to the patched RTL's synthesis, and ``make eco-equivalence`` proved it equal
-to the patched RTL (``EQUIVALENT (exit 0)``, 8 macros compared at their
-pins, scan enable held at 0).
+to the patched RTL, with the 8 macros compared at their pins and the scan
+enable held at 0.
 
 Placement
 ---------
