@@ -1,7 +1,7 @@
 diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
 --- a/tb/viu_stimulus.sv
 +++ b/tb/viu_stimulus.sv
-@@ -7,7 +7,8 @@ package viu_stimulus_pkg;
+@@ -7,7 +7,8 @@
      IMAGE_TEXTURE,
      IMAGE_RANDOM,
      IMAGE_FLIP,
@@ -11,7 +11,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
    } image_kind_t;
  
    typedef enum int {
-@@ -17,7 +18,9 @@ package viu_stimulus_pkg;
+@@ -17,7 +18,9 @@
      FLOW_RANDOM,
      FLOW_CONFLICT,
      FLOW_EXTREME,
@@ -22,7 +22,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
    } flow_kind_t;
  
    typedef struct packed {
-@@ -60,6 +63,8 @@ package viu_stimulus_pkg;
+@@ -60,6 +63,8 @@
            return 16'(h);
          IMAGE_FLAT:
            return spec.value;
@@ -31,7 +31,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
          IMAGE_FLIP: begin
            // Flip every bit between uses of a ring slot; rows 8 to 11 of a slot
            // go from all ones to all zeros
-@@ -102,12 +107,64 @@ package viu_stimulus_pkg;
+@@ -102,12 +107,64 @@
        return int'(h % 161) + ((x - start) * int'(h >> 30)) / 8 - 8 + (y % 8) / 4;
      endfunction
  
@@ -96,7 +96,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
        h = hash(spec.seed, x, y, 99);
        f = '0;
        case (spec.kind)
-@@ -160,6 +217,30 @@ package viu_stimulus_pkg;
+@@ -160,6 +217,30 @@
              default: begin f.left_x = -32768; f.left_y = 0; f.right_x = 32767; f.right_y = 0; end
            endcase
          end
@@ -127,7 +127,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
          default: ;
        endcase
        return f;
-@@ -199,6 +280,14 @@ package viu_stimulus_pkg;
+@@ -199,6 +280,14 @@
        return curve_of(255, 250, 240, 224, 200, 170, 140, 112, 84, 60, 40, 25, 15, 8, 4, 1);
      endfunction
  
@@ -142,7 +142,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
      static function logic [127:0] random_curve(int seed);
        logic [127:0] curve;
        for (int i = 0; i < 16; i++) begin
-@@ -229,6 +318,7 @@ package viu_stimulus_pkg;
+@@ -229,6 +318,7 @@
        c.frac_step = frac_step;
        c.ramp_start = ramp_start;
        c.ramp_step = ramp_step;
@@ -150,7 +150,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
        c.curve = curve;
        return c;
      endfunction
-@@ -245,6 +335,7 @@ package viu_stimulus_pkg;
+@@ -245,6 +335,7 @@
        c.frac_step = int'(hash(h, 3, 0, 0) % 2048) - 1024;
        c.ramp_start = int'(hash(h, 4, 0, 0) % 65536);
        c.ramp_step = int'(hash(h, 5, 0, 0) % 4096) - 2048;
@@ -161,7 +161,7 @@ diff --git a/tb/viu_stimulus.sv b/tb/viu_stimulus.sv
 diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
 --- a/tb/viu_tb.sv
 +++ b/tb/viu_tb.sv
-@@ -88,6 +88,8 @@ module viu_tb;
+@@ -88,6 +88,8 @@
    string test_name;
    int seed;
    int errors;
@@ -170,7 +170,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
    bit checking = 1'b0;
    longint cycle;
    longint fill_cycle;
-@@ -376,6 +378,8 @@ module viu_tb;
+@@ -376,6 +378,8 @@
    endclass
  
    strip_record board [$];
@@ -179,7 +179,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
    expected_beat row_beats [$];
    longint conflict_cycles [$];
    longint last_forced_cycle;
-@@ -427,6 +431,7 @@ module viu_tb;
+@@ -427,6 +431,7 @@
      strip_record record;
      if (board.size() > 0 && board[$].beats.size() < board[$].total)
        board[$].total = board[$].beats.size();
@@ -187,7 +187,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      record = new(model.strip_count,
                   model.config_now.height * ((model.config_now.width + 3) / 4));
      board.push_back(record);
-@@ -827,9 +832,16 @@ module viu_tb;
+@@ -827,9 +832,16 @@
      end
    endtask
  
@@ -205,7 +205,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      flow_item_t item;
      int beats;
      beats = (c.width + 3) / 4;
-@@ -863,6 +875,15 @@ module viu_tb;
+@@ -863,6 +875,15 @@
      return image;
    endfunction
  
@@ -221,7 +221,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
    function automatic image_spec_t random_image(int salt);
      image_spec_t image;
      image.kind = IMAGE_RANDOM;
-@@ -1450,6 +1471,202 @@ module viu_tb;
+@@ -1450,6 +1471,257 @@
      drain("small weights", 20000);
    endtask
  
@@ -421,10 +421,65 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
 +    set_traffic(100, 100, 100, 100, 0);
 +  endtask
 +
++  // Rate that the specification states for a strip width
++  // A window row takes 20 core cycles to fill, so the fill bounds the rate
++  // at W / (20 LANES) a lane. The rate is stated as 0.8 from 26 LANES
++  // columns up, and as 0.8 of that bound, capped at 0.8, below.
++  function automatic real narrow_rate_floor(int width);
++    real fill_bound;
++    fill_bound = real'(width) / (20.0 * real'(LANES));
++    if (width >= 26 * LANES || fill_bound >= 1.0)
++      return 0.8;
++    return 0.8 * fill_bound;
++  endfunction
++
++  // Rate on strips narrower than the window
++  // The run measures the sustained rate as the workload run does, on
++  // strips of +width columns, and holds it to the rate that the
++  // specification states for that width and lane count.
++  task automatic run_narrow();
++    strip_config_t c;
++    int width;
++    longint cycles;
++    real rate;
++    real floor;
++    if (!$value$plusargs("width=%d", width))
++      width = 64;
++    if (width < 8 || width > 128) begin
++      fail($sformatf("+width=%0d is outside 8 to 128", width));
++      return;
++    end
++    set_traffic(100, 100, 100, 100, 0);
++    for (int strip = 0; strip < 4; strip++) begin
++      c = viu_stimulus::make_config(width, 24, (128 - width) / 2, 'h3000 + 'h0800 * strip, 96 + 16 * strip, 0,
++                                    65536 / width, viu_stimulus::falling_curve());
++      queue_strip(c, flow_of(FLOW_SCENE, strip, 4 * strip, 8 + 12 * strip, -8, 0, 0), texture(strip));
++    end
++    drain("narrow", 40000);
++    cycles = last_out_cycle - first_out_cycle;
++    rate = (cycles > 0) ? real'(pixels_steady) / real'(LANES * cycles) : 0.0;
++    for (int i = 0; i < 6; i++)
++      steady_snapshot[i] -= steady_base[i];
++    $display("narrow: W %0d, %0d pixels in %0d cycles from the first output beat, LANES %0d",
++             width, pixels_steady, cycles, LANES);
++    $display("narrow stall cycles: conflict %0d (model estimate), forced write %0d (possible), residency %0d, credit %0d, other %0d, of %0d cycles with a flow beat offered",
++             steady_snapshot[4], steady_snapshot[3], steady_snapshot[0], steady_snapshot[1],
++             steady_snapshot[2], steady_snapshot[5]);
++    $display("FIGURE narrow_pixels_per_lane_cycle %0.4f", rate);
++    floor = narrow_rate_floor(width);
++    $display("narrow: the specification states at least %0.4f pixels per lane and cycle at W %0d with LANES %0d",
++             floor, width, LANES);
++    // A self-test of the check replaces the stated rate
++    if ($value$plusargs("rate_floor=%f", floor))
++      $display("narrow: held to %0.4f by +rate_floor", floor);
++    if (rate < floor)
++      fail($sformatf("narrow: %0.4f pixels per lane and cycle at W %0d, under %0.4f", rate, width, floor));
++  endtask
++
    // Random strips under random throttles on every stream
    task automatic run_random();
      strip_config_t c;
-@@ -1642,6 +1859,8 @@ module viu_tb;
+@@ -1642,6 +1914,8 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.0;
@@ -433,7 +488,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      void'($urandom(seed));
      clk_period = period_ns * 1ns;
      fill_phase = 1ps * $urandom_range(1249, 1);
-@@ -1729,6 +1948,12 @@ module viu_tb;
+@@ -1729,6 +2003,12 @@
      out_tready = 1'b1;
      $display("viu_tb: test %s, seed %0d, LANES %0d, clk %0.3f ns, fill_clk 1.250 ns from %0.3f ns",
               test_name, seed, LANES, clk_period / 1.0ns, fill_phase / 1.0ns);
@@ -446,12 +501,13 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
  
      // Start from both resets
      clocks_running = 1;
-@@ -1754,6 +1979,8 @@ module viu_tb;
+@@ -1754,6 +2034,9 @@
        "strips": run_strips();
        "edges": run_edges();
        "weights": run_weights();
 +      "scale": run_scale();
 +      "scale_switch": run_scale_switch();
++      "narrow": run_narrow();
        "random": run_random();
        "reset_core": run_reset_core();
        "reset_fill": run_reset_fill();
