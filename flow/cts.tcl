@@ -92,10 +92,152 @@ proc nets_above {net} {
 # floor.
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set moved 0
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+
+# Find the clock gates of the registers that drive some pins
+# The walk goes back through up to three logic cells to the registers, and
+# from their clock pins up through the tree's buffers to a clock gate.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc gates_behind {pins} {
+  set gates [dict create]
+  set front {}
+  foreach pin $pins {
+    lappend front [$pin getNet]
+  }
+  for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL"} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+        continue
+      }
+      set clock_net [$clock_pin getNet]
+      while {$clock_net ne "NULL"} {
+        set clock_driver [driver_of $clock_net]
+        if {$clock_driver eq ""} {
+          break
+        }
+        set source [$clock_driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} {
+          dict set gates [$source getName] $source
+          break
+        }
+        if {![string match BUF* [[$source getMaster] getName]]} {
+          break
+        }
+        set clock_net [[$source findITerm A] getNet]
+      }
+    }
+    set front [lsort -unique $next]
+  }
+  return [dict values $gates]
+}
+
+# Delay the write data instead, where the settings ask for it
+# With the late write data fix, the macros stay on their leaves. Each clock
+# gate of the registers that drive a macro's write data gets buffers ahead
+# of its clock pin, one at a time, until the write data meets the macro's
+# hold target at FF. Only these banks of registers move, so no net of the
+# tree gets a long wire, and the write paths, with over 150 ps of setup
+# slack at SS, must keep the floor. Address and control inputs are left to
+# hold repair, with a few buffers each.
+if {$macro_hold_fix eq "late_write_data"} {
+  set delay_master [[ord::get_db] findMaster $write_delay_buffer]
+  set delays 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set data_pins [get_pins $name/wd_in*]
+    set data_iterms {}
+    foreach iterm [$inst getITerms] {
+      if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend data_iterms $iterm
+      }
+    }
+    set gates [gates_behind $data_iterms]
+    if {[llength $gates] == 0} {
+      error "$name has no clock gate behind its write data"
+    }
+    set hold [worst_slack_at $data_pins min fast]
+    set setup [worst_slack_at $data_pins max slow]
+    puts [format "cts: %s write data behind %d clock gates: hold slack %.1f ps at FF, setup slack %.1f ps at SS" \
+      $name [llength $gates] $hold $setup]
+    for {set count 1} {$count <= $write_delay_limit && $hold < $macro_hold_target} {incr count} {
+      set step {}
+      foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $delay_master write_clock_delay_$delays]
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block write_clock_delay_$delays]
+        $delayed setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        lappend step [list $gate $buffer $net $delayed]
+        incr delays
+      }
+      estimate_parasitics -placement
+      set gained [expr {[worst_slack_at $data_pins min fast] - $hold}]
+      set hold [expr {$hold + $gained}]
+      set setup [worst_slack_at $data_pins max slow]
+      puts [format "cts: %s write data with %d buffers ahead of its gates: hold slack %.1f ps at FF, setup slack %.1f ps at SS" \
+        $name $count $hold $setup]
+
+      # Take back a step that gains nothing
+      # Once the worst write data path no longer starts behind these gates,
+      # more delay there only costs area.
+      if {$gained < 1.0} {
+        foreach taken $step {
+          lassign $taken gate buffer net delayed
+          set clock_pin [$gate findITerm CLK]
+          $clock_pin disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delayed
+          $clock_pin connect $net
+          incr delays -1
+        }
+        estimate_parasitics -placement
+        set hold [worst_slack_at $data_pins min fast]
+        puts [format "cts: %s keeps %d buffers, since the last gained %.1f ps" $name [expr {$count - 1}] $gained]
+        break
+      }
+      if {$setup < $macro_setup_floor} {
+        error [format "%s write data setup slack %.1f ps is under the floor of %s ps" $name $setup $macro_setup_floor]
+      }
+    }
+  }
+  puts "cts: $delays buffers delay the write data of the macros"
+  set macros {}
+}
+
+# Move each macro ahead of its leaf on the register tree
+foreach inst $macros {
   set name [$inst getName]
   set clock_pin [$inst findITerm clk]
   set leaf [$clock_pin getNet]

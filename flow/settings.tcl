@@ -63,6 +63,9 @@ set hold_margin 5
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_hold_target 15
 set macro_setup_floor 50
+set macro_hold_fix early_clock
+set write_delay_buffer BUFx4f_ASAP7_75t_L
+set write_delay_limit 8
 
 # Routing
 set route_signal_layers M2-M7
@@ -74,3 +77,10 @@ set eco_hold_margin 5
 
 # Finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Derivative settings
+# A derivative of the block names a file of its own settings, which
+# replace those above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
