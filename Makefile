@@ -13,10 +13,11 @@ KIT_READY = $(if $(filter $(KIT),$(PLATFORM_DIR)),$(KIT)/config.mk)
 FUNC_SDC ?= constraints/viu_func.sdc
 FLOW_RESULTS := build/flow
 FLOW_THREADS ?= 6
-export PLATFORM_DIR FUNC_SDC FLOW_RESULTS FLOW_THREADS SYNTH_NETLIST
+FLOW_SETTINGS ?=
+export PLATFORM_DIR FUNC_SDC FLOW_RESULTS FLOW_THREADS SYNTH_NETLIST FLOW_SETTINGS
 
 R := $(FLOW_RESULTS)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/libraries.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/libraries.tcl $(FLOW_SETTINGS)
 SDC_FILES := $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.sdc))
 
 .PHONY: floorplan pdn place cts route eco finish route-placed timing picture picture-final early ir-estimate check-floorplan \
@@ -232,7 +233,7 @@ formal:
 	python3 tests/formal/blend_quotient.py $(FORMAL_DIR)
 
 # Run everything that CI checks
-ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal
+ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal lanes4-ci
 
 # Run the whole sign-off on the routed design
 # Every step runs even when an earlier one fails, so that one run shows
@@ -240,7 +241,7 @@ ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equ
 # command counts as passed only with SIGNOFF PASS, since an open list also
 # exits 0.
 # Release 1.1 is signed off first, then the ECO on its layout, which is
-# release 1.2.
+# release 1.2, and then the four-lane derivative of release 1.3.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="$$failed finish"; \
@@ -251,6 +252,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim NETLIST_DEF=$(R)/final.def || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(R)/final.def || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory lanes4-signoff || failed="$$failed lanes4-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -442,7 +444,10 @@ VIEWS_WITHOUT_GDS = $(VIEWS)/viu.lef $(VIEWS)/viu.v $(VIEWS_SDC) \
 
 .PHONY: views views-without-gds views-selftest
 
-views: views-without-gds $(VIEWS)/viu.gds
+# The derivative's views are built too, in a folder of their own
+VIEWS_DERIVATIVES ?= lanes4-views
+
+views: views-without-gds $(VIEWS)/viu.gds $(VIEWS_DERIVATIVES)
 
 views-without-gds: $(VIEWS_WITHOUT_GDS) $(VIEWS_SDC_RECORDS) $(VIEWS_SDC_CHECKED)
 	@ls -l $(VIEWS_WITHOUT_GDS)
@@ -730,7 +735,7 @@ define views_fails
 	fi
 endef
 
-views-selftest: views-without-gds $(VIEWS_PORTS)
+views-selftest: views-without-gds $(VIEWS_PORTS) $(addsuffix -selftest,$(VIEWS_DERIVATIVES))
 	@rm -rf $(VIEWS_SELFTEST)
 	@mkdir -p $(VIEWS_SELFTEST)/driver_kept $(VIEWS_SELFTEST)/helper_kept
 	awk '/^endmodule/ {print " TAPCELL_ASAP7_75t_L extra_tap ();"} {print}' $(VIEWS)/viu.v > $(VIEWS_SELFTEST)/tap_kept.v
@@ -768,7 +773,7 @@ views-selftest: views-without-gds $(VIEWS_PORTS)
 ECO_DIR = build/eco
 ECO_TREE = $(ECO_DIR)/tree
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_SOURCES = $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.vh) $(wildcard model/*) $(wildcard tb/*)
+ECO_SOURCES = rtl/files.f $(shell sed -e 's@//.*@@' -e '/^ *+/d' rtl/files.f) $(wildcard rtl/*.vh) $(wildcard model/*) $(wildcard tb/*)
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 
 .PHONY: eco-tree eco-synth
@@ -918,3 +923,86 @@ eco-scales-selftest: $(ECO_TREE)/rtl/files.f
 
 eco-scales-check:
 	@$(call check_figures,$(ECO_DIR)/sim/scale1/workload.log)
+
+# Four-lane derivative
+# The derivative builds the release 1.2 sources, the patched tree, at four
+# lanes in folders of its own and with its own flow settings. Each target
+# calls make again with the derivative's variables, so it runs the block's
+# own stages and checks.
+LANES4_DIR = build/lanes4
+LANES4_FLOW = $(LANES4_DIR)/flow
+LANES4_SETTINGS = flow/settings_lanes4.tcl
+LANES4_SIGNOFF_CONFIG = signoff/viu_lanes4.toml
+LANES4_THREADS ?= 8
+LANES4_VIEWS ?= build/views_lanes4
+LANES4_NETSIM = $(LANES4_DIR)/netsim
+
+# Own limits of the measurements, derived in the derivative's run record
+LANES4_HOLD_BUFFER_LIMIT = 3400
+LANES4_PLACED_CELL_LIMIT = 78000
+
+LANES4_MAKE = $(MAKE) --no-print-directory LANES=4 RTL_LIST=$(ECO_TREE)/rtl/files.f SYNTH_DIR=$(LANES4_DIR)/synth \
+	FLOW_RESULTS=$(LANES4_FLOW) FLOW_SETTINGS=$(LANES4_SETTINGS) FLOW_THREADS=$(LANES4_THREADS) \
+	SIGNOFF_CONFIG=$(LANES4_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/lanes4 NETSIM_DIR=$(LANES4_NETSIM) \
+	VIEWS=$(LANES4_VIEWS) VIEWS_RESULTS=$(LANES4_FLOW) VIEWS_DERIVATIVES= \
+	HOLD_BUFFER_LIMIT=$(LANES4_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(LANES4_PLACED_CELL_LIMIT) \
+	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
+
+.PHONY: lanes4-signoff lanes4-ci lanes4-narrow lanes4-narrow-selftest lanes4-views lanes4-views-selftest
+
+# Run any target of the block on the derivative, as lanes4-TARGET
+lanes4-%: $(ECO_TREE)/rtl/files.f
+	$(LANES4_MAKE) $*
+
+# Narrow strips
+# The bench holds each run to the rate that the specification states for
+# its width, at least 0.8 from 104 columns up and 0.8 of the fill's bound
+# of W / 80 below, and prints the stall cycles by cause.
+LANES4_NARROW_WIDTHS = 104 64
+
+lanes4-narrow: $(ECO_TREE)/rtl/files.f
+	@for width in $(LANES4_NARROW_WIDTHS); do \
+	  $(LANES4_MAKE) sim-narrow SIM_PLUSARGS=+width=$$width SIM_DIR=$(LANES4_DIR)/sim/width$$width > /dev/null || \
+	    { tail -n 5 $(LANES4_DIR)/sim/width$$width/narrow.log; echo "lanes4-narrow: the run at W $$width did not pass"; exit 1; }; \
+	  grep -E "^narrow|^FIGURE narrow" $(LANES4_DIR)/sim/width$$width/narrow.log; \
+	done
+
+# Show that the narrow run fails when held to a rate of 0.99
+lanes4-narrow-selftest: $(ECO_TREE)/rtl/files.f
+	@if $(LANES4_MAKE) sim-narrow SIM_PLUSARGS="+width=64 +rate_floor=0.99" SIM_DIR=$(LANES4_DIR)/sim/selftest \
+	    > $(LANES4_DIR)/sim/selftest.log 2>&1; then \
+	  echo "lanes4-narrow-selftest: the run passed a rate of 0.99"; exit 1; \
+	elif grep -q "under 0.9900" $(LANES4_DIR)/sim/selftest/narrow.log; then \
+	  echo "lanes4-narrow-selftest: the run failed on a rate of 0.99 as it must"; \
+	else \
+	  tail -n 20 $(LANES4_DIR)/sim/selftest.log; echo "lanes4-narrow-selftest: the run failed for another reason"; exit 1; \
+	fi
+
+# Run what CI needs of the derivative
+lanes4-ci: $(ECO_TREE)/rtl/files.f
+	$(LANES4_MAKE) ci-flow
+	$(LANES4_MAKE) ci-equivalence
+	$(LANES4_MAKE) ci-early
+	$(LANES4_MAKE) ci-bench
+	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest
+
+# Sign off the derivative and run the project checks on it
+lanes4-signoff: $(ECO_TREE)/rtl/files.f
+	@failed=""; \
+	$(LANES4_MAKE) finish || failed="$$failed lanes4-finish"; \
+	signoff run $(LANES4_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(LANES4_DIR)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(LANES4_DIR)/signoff.log || failed="$$failed lanes4-sign-off"; \
+	$(LANES4_MAKE) check-floorplan || failed="$$failed lanes4-check-floorplan"; \
+	$(LANES4_MAKE) measure || failed="$$failed lanes4-measure"; \
+	$(LANES4_MAKE) scan-sim NETLIST_DEF=$(LANES4_FLOW)/final.def || failed="$$failed lanes4-scan-sim"; \
+	$(LANES4_MAKE) reset-sim NETLIST_DEF=$(LANES4_FLOW)/final.def || failed="$$failed lanes4-reset-sim"; \
+	$(MAKE) --no-print-directory lanes4-narrow || failed="$$failed lanes4-narrow"; \
+	if [ -n "$$failed" ]; then echo "lanes4-signoff: failed:$$failed"; exit 1; fi; \
+	echo "lanes4-signoff: every step passed"
+
+# Build and check the derivative's hand-off views
+lanes4-views: $(ECO_TREE)/rtl/files.f
+	$(LANES4_MAKE) views
+
+lanes4-views-selftest: $(ECO_TREE)/rtl/files.f
+	$(LANES4_MAKE) views-selftest
