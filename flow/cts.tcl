@@ -193,7 +193,7 @@ if {$macro_hold_fix eq "late_write_data"} {
         lassign [$gate getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block write_clock_delay_$delays]
+        set delayed [odb::dbNet_create $block write_clock_delayed_$delays]
         $delayed setSigType CLOCK
         $clock_pin disconnect
         $clock_pin connect $delayed
