@@ -854,6 +854,7 @@ eco-signoff:
 	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb || failed="$$failed eco-measure"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST_DEF=$(ECO_FLOW)/final.def NETSIM_DIR=$(ECO_NETSIM) || failed="$$failed eco-scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(ECO_FLOW)/final.def NETSIM_DIR=$(ECO_NETSIM) || failed="$$failed eco-reset-sim"; \
+	$(MAKE) --no-print-directory eco-narrow || failed="$$failed eco-narrow"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: every step passed"
 
@@ -956,16 +957,29 @@ lanes4-%: $(ECO_TREE)/rtl/files.f
 
 # Narrow strips
 # The bench holds each run to the rate that the specification states for
-# its width, at least 0.8 from 104 columns up and 0.8 of the fill's bound
-# of W / 80 below, and prints the stall cycles by cause.
-LANES4_NARROW_WIDTHS = 104 64
+# its width, 0.8 of the fill's bound of W / (20 LANES) and at most 0.8, and
+# prints the stall cycles by cause. The widths lie on both sides of the
+# four-lane bound's knee at 80 columns. Release 1.2 runs at three lanes
+# below and above its knee at 60.
+LANES4_NARROW_WIDTHS = 104 80 64
+ECO_NARROW_WIDTHS = 64 48
+
+# $(call narrow_runs,MAKE,WIDTHS,FOLDER,NAME) runs the narrow test at each width
+define narrow_runs
+	@for width in $(2); do \
+	  $(1) sim-narrow SIM_PLUSARGS=+width=$$width SIM_DIR=$(3)/width$$width > /dev/null || \
+	    { tail -n 5 $(3)/width$$width/narrow.log; echo "$(4): the run at W $$width did not pass"; exit 1; }; \
+	  grep -E "^narrow|^FIGURE narrow" $(3)/width$$width/narrow.log; \
+	done
+endef
 
 lanes4-narrow: $(ECO_TREE)/rtl/files.f
-	@for width in $(LANES4_NARROW_WIDTHS); do \
-	  $(LANES4_MAKE) sim-narrow SIM_PLUSARGS=+width=$$width SIM_DIR=$(LANES4_DIR)/sim/width$$width > /dev/null || \
-	    { tail -n 5 $(LANES4_DIR)/sim/width$$width/narrow.log; echo "lanes4-narrow: the run at W $$width did not pass"; exit 1; }; \
-	  grep -E "^narrow|^FIGURE narrow" $(LANES4_DIR)/sim/width$$width/narrow.log; \
-	done
+	$(call narrow_runs,$(LANES4_MAKE),$(LANES4_NARROW_WIDTHS),$(LANES4_DIR)/sim,lanes4-narrow)
+
+.PHONY: eco-narrow
+
+eco-narrow: $(ECO_TREE)/rtl/files.f
+	$(call narrow_runs,$(ECO_SIM) LANES=3,$(ECO_NARROW_WIDTHS),$(ECO_DIR)/sim,eco-narrow)
 
 # Show that the narrow run fails when held to a rate of 0.99
 lanes4-narrow-selftest: $(ECO_TREE)/rtl/files.f
@@ -984,7 +998,7 @@ lanes4-ci: $(ECO_TREE)/rtl/files.f
 	$(LANES4_MAKE) ci-equivalence
 	$(LANES4_MAKE) ci-early
 	$(LANES4_MAKE) ci-bench
-	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest
+	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest eco-narrow
 
 # Sign off the derivative and run the project checks on it
 lanes4-signoff: $(ECO_TREE)/rtl/files.f
