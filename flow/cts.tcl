@@ -189,11 +189,11 @@ if {$macro_hold_fix eq "late_write_data"} {
       foreach gate $gates {
         set clock_pin [$gate findITerm CLK]
         set net [$clock_pin getNet]
-        set buffer [odb::dbInst_create $block $delay_master write_clock_delay_$delays]
+        set buffer [odb::dbInst_create $block $delay_master ${write_delay_name}_$delays]
         lassign [$gate getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block write_clock_delayed_$delays]
+        set delayed [odb::dbNet_create $block ${write_delay_name}ed_$delays]
         $delayed setSigType CLOCK
         $clock_pin disconnect
         $clock_pin connect $delayed

@@ -247,6 +247,70 @@ foreach share [lsort -integer -decreasing -index 1 $shares] {
   lappend chain_list [list $clock $chain]
 }
 
+# Keep late registers off the chain ends
+# A chain's end registers lie on the scan ports' paths, and so must be
+# clocked near the mean arrival of the port registers. Registers behind the
+# buffers that the tree stage puts ahead of the write-buffer clock gates are
+# clocked late on purpose, so the nearest other unit of the chain is moved
+# to each end that holds one.
+proc clocked_late {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match "${::write_delay_name}_*" [$driver getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc unit_late {unit} {
+  foreach inst $unit {
+    if {[clocked_late $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set kept_off 0
+set checked_chains {}
+foreach entry $chain_list {
+  lassign $entry clock chain
+  foreach end {head tail} {
+    set chain [lreverse $chain]
+    if {![unit_late [lindex $chain 0]]} {
+      continue
+    }
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      if {![unit_late [lindex $chain $index]]} {
+        set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+        incr kept_off
+        break
+      }
+    }
+  }
+  lappend checked_chains [list $clock $chain]
+}
+set chain_list $checked_chains
+puts "scan_stitch: $kept_off chain ends moved off late registers"
+
 # Match the chains to the scan ports from west to east
 proc port_x {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]

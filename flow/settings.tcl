@@ -65,6 +65,7 @@ set macro_hold_target 15
 set macro_setup_floor 50
 set macro_hold_fix early_clock
 set write_delay_buffer BUFx4f_ASAP7_75t_L
+set write_delay_name write_clock_delay
 set write_delay_limit 8
 
 # Routing
