@@ -423,12 +423,12 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
 +
 +  // Rate that the specification states for a strip width
 +  // A window row takes 20 core cycles to fill, so the fill bounds the rate
-+  // at W / (20 LANES) a lane. The rate is stated as 0.8 from 26 LANES
-+  // columns up, and as 0.8 of that bound, capped at 0.8, below.
++  // at W / (20 LANES) a lane. The stated rate is 0.8 of that bound, and at
++  // most 0.8.
 +  function automatic real narrow_rate_floor(int width);
 +    real fill_bound;
 +    fill_bound = real'(width) / (20.0 * real'(LANES));
-+    if (width >= 26 * LANES || fill_bound >= 1.0)
++    if (fill_bound >= 1.0)
 +      return 0.8;
 +    return 0.8 * fill_bound;
 +  endfunction
