@@ -153,3 +153,34 @@ A trial that freed the kit's HB delay cells for hold repair alone gave
 that used ``HB4xp67`` as the buffer of every data input gave 1,606, but
 changed the tree and cost 10 ps of setup. Neither was taken (see the
 record of the macro hold buffers).
+
+Four-lane derivative
+--------------------
+
+The derivative builds its trees with the same stage, settings and limits,
+with one exception in its own settings file (``flow/settings_lanes4.tcl``).
+On its wider die every macro needed the root net to reach its hold target,
+and the eight wires from the root to the macro row delayed the branches
+below them by up to 90 ps. Hold repair then had to cover that skew between
+leaves, and the layout held 6,618 hold buffers and missed setup by 13.5 ps.
+A separate branch for the macros, from the root or from the clock port,
+balanced the tree again, but its long wires clocked the macros no earlier
+than their write-data registers.
+
+With ``macro_hold_fix`` set to ``late_write_data`` the macros stay on their
+leaves, and the write data is launched later instead. The stage finds the
+clock gates of the bank write-buffer words behind each macro's ``wd_in``
+pins and puts a ``BUFx4f`` ahead of each gate's clock pin, one at a time,
+until the write data meets 15 ps of hold at FF or a buffer gains nothing.
+Each buffer delays the words by about 9 ps at FF, and 78 buffers in all
+serve the eight macros. The write data keeps over 360 ps of setup slack at
+SS. The address and control inputs, launched from undelayed registers, get
+a few hold buffers each.
+
+On the derivative's final layout ``make measure`` reads the ``clk``
+registers at 205.4 to 324.6 ps at SS (mean 235.7 ps), the latest being the
+delayed words, and the macros at 212.2 to 218.3 ps. The ``fill_clk``
+registers arrive at 157.1 to 164.2 ps. The final layout holds 3,256 hold
+buffers: 1,960 behind input ports, 505 on scan links, 368 at the macros'
+inputs and the rest on data paths between leaves. The run record of the
+derivative's macro hold gives the trials.

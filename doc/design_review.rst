@@ -178,7 +178,48 @@ and the release run is that of release 1.1.
        is the crossing bound of the constraints (R9).
      - Gray spread in ``make measure`` on both release layouts
 
-Rows V1 to V3 are the findings of the review of release 1.1.
+   * - D1
+     - A window row takes 20 core cycles to fill, and four lanes finish a
+       row of ``W`` columns in ``W / 4`` cycles, so below 80 columns the fill
+       bounds the rate at ``W / 80`` a lane (0.8 at ``W`` = 64). The workload
+       run covered only ``W`` = 128, where each bank is free about one cycle
+       in four and has no write margin.
+     - medium
+     - The specification states the rate by strip width and lane count: 0.8
+       of the fill's bound of ``W / (20 LANES)``, and at least 0.8 wherever
+       that bound is 1 or more. The integration notes and the README give the
+       widths for which each claim holds.
+     - ``make lanes4-narrow`` (``narrow`` at ``W`` = 104, 80 and 64, four
+       lanes, stall cycles by cause) and ``make eco-narrow`` (``W`` = 64 and
+       48, three lanes), both in CI and in ``make signoff``
+   * - D2
+     - A cells ceiling of 140,000 with the size check's allowance of 1.5
+       passed a netlist three times the derivative's size.
+     - low
+     - The derivative's limits set 120,000, twice the planned 50,000 scaled
+       by the four-lane synthesis.
+     - sign-off check ``size`` of ``viu_lanes4``
+   * - D3
+     - The derivative's risk list ranked the output TREADY first, though it
+       drives only the output register, FIFO pointer and credit return
+       within the same 320 ps at any lane count, and left out the paths
+       with the least slack.
+     - low
+     - The risks are ranked by measured slack: the occlusion lookups with
+       ``curve_scale``, the address unit's fraction products, then the
+       crossbar's settled-address and read paths.
+     - the derivative's run record (placed and routed slack of each group)
+   * - D4
+     - An early sign-off on a placed DEF that CI had not built fails, and
+       the derivative's CI entry left out coverage and mutants.
+     - low
+     - CI builds the derivative through global placement and runs its
+       floorplan check, early sign-off and equivalence on that DEF, and its
+       bench with coverage and mutants.
+     - ``make lanes4-ci`` in ``make ci``; CI time in the README
+
+Rows V1 to V3 are the findings of the review of release 1.1, and rows D1 to
+D4 those of the review of the four-lane derivative's plan.
 
 The review also recomputed the bank map, the merging of equal reads, the
 ring size, the port bandwidth, the output packing, the outline, the pins per

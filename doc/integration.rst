@@ -38,6 +38,25 @@ first beat of a strip and ``out_tlast`` on the last beat of each row.
 input. The sustained rate in section Latency and rate of the specification
 holds while both fills are always valid and ``out_tready`` stays high.
 
+The rate also depends on the strip width, because the fill delivers a
+window row in 20 core cycles however few output columns the strip has. Cut
+strips at least as wide as the lane count's knee if you count on 0.8 pixels
+per lane and cycle:
+
+============ ================= ================= =============================
+``LANES``    0.8 a lane from   below that        measured (testbench)
+============ ================= ================= =============================
+3            60 columns        0.8 x W / 60      0.957 at 128, 0.916 at 64,
+                                                 0.754 at 48
+4            80 columns        0.8 x W / 80      0.969 at 128, 0.945 at 104,
+                                                 0.820 at 80, 0.707 at 64
+============ ================= ================= =============================
+
+At four lanes each bank is free about one cycle in four on a 128-column
+strip, so the fill leans on forced writes: the workload run counts 1,453
+cycles in which one could be forced, against 387 at three lanes. The rate
+then rests on the host keeping both fills always valid.
+
 What the block expects of the host
 ----------------------------------
 
@@ -474,6 +493,39 @@ wrapper instantiate ``fakeram7_256x256``, and runs synthesis on it. The
 faults check of ``signoff run`` passes only when that synthesis fails and
 names ``fakeram7_256x256``, which shows that a reference to the withdrawn
 macro fails to link.
+
+Four-lane derivative
+--------------------
+
+Release 1.3 adds ``viu_lanes4``, the release 1.2 function at ``LANES`` = 4
+on an outline of its own. Its ports, beat formats, clocks, modes, port
+budgets and scan ports are those of ``viu``, so the interface description
+and the notes above hold for it, with these differences:
+
+==================================== ======================== ========================
+figure                               ``viu`` (release 1.2)    ``viu_lanes4``
+==================================== ======================== ========================
+outline                              238.14 x 158.76 um       247.05 x 164.70 um
+peak rate                            3 pixels a cycle         4 pixels a cycle
+sustained rate, 128-column strips    0.957 a lane             0.969 a lane
+worst conflict-free latency          14 cycles                12 cycles
+power at SS                          91.00 mW                 97.01 mW
+static drop, VDD and VSS, SS         8.04 and 9.57 mV         7.67 and 10.13 mV
+scan chains on ``clk``, flops        13 of 705                13 of 792 to 793
+==================================== ======================== ========================
+
+Both need 2.01 pixels a cycle for the panorama, which the derivative reaches
+on strips of 64 columns and more (0.707 a lane at 64, 2.8 pixels a cycle),
+and ``viu`` on strips of 48 columns and more (0.754 at 48, 2.3 a cycle).
+The rate table above gives the widths for which each lane count's claim
+holds. The derivative's write-buffer words are clocked up to 90 ps after
+the other registers at SS on purpose (see the clocking document), which
+does not touch the port registers.
+
+``make lanes4-signoff`` builds and signs it off in ``build/lanes4``, and
+``make views`` writes its views into ``build/views_lanes4`` beside those of
+``viu``, with the same names and checks. The power and drop rest on the
+macros' estimated power, as for ``viu``.
 
 What was not checked
 --------------------

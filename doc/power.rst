@@ -138,3 +138,12 @@ of it in the standard cells, with the same drop on both nets.
 
 Release 1.0, measured the same way at SS, drew 91.12 mW, 19.85 mW of it in
 the standard cells, and dropped 8.01 mV on VDD and 9.49 mV on VSS.
+
+The four-lane derivative's sign-off run, on its own workload run, gives
+97.01 mW, 71.72 mW of it the macros and 25.28 mW the standard cells: 3.33
+mW in the clock trees, 9.51 mW in the registers and 12.45 mW in the logic.
+Leakage is 1.96 mW. Its grid is built by the same script from its own
+macro row, which spaces the M9 straps at 20.41 um per net (three lanes:
+19.67 um), again with twelve pairs. The worst static drop is 7.67 mV on VDD
+(1.22%) and 10.13 mV on VSS (1.61%). These figures are estimates for the
+same reason as above.

@@ -273,7 +273,26 @@ group at a row end, or formed when no further flow beat is waiting, issues
 with its missing lanes masked.
 
 With the fill streams always valid and ``out_tready`` always high, the block
-sustains at least 0.8 pixels per lane per cycle on realistic flow.
+sustains at least 0.8 pixels per lane per cycle on realistic flow on strips
+of 128 columns.
+
+On narrower strips the fill sets a bound. The fill port delivers a window
+row of 16 words in 20 core cycles, while the lanes finish a row of ``W``
+output columns in ``W / LANES`` cycles, so no strip can sustain more than
+``W / (20 LANES)`` pixels per lane per cycle. The block sustains at least
+0.8 of that bound, and at least 0.8 wherever the bound is 1 or more:
+
+============ ======================== ==================================
+``LANES``    strip width ``W``        sustained rate per lane per cycle
+============ ======================== ==================================
+3            60 to 128                at least 0.8
+3            under 60                 at least 0.8 x W / 60
+4            80 to 128                at least 0.8
+4            under 80                 at least 0.8 x W / 80
+============ ======================== ==================================
+
+At ``LANES`` = 4 a 64-column strip is therefore bound to 0.8 and held to at
+least 0.64.
 
 Resets
 ------

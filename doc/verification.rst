@@ -422,6 +422,34 @@ Run ``python3 tests/formal/blend_quotient.py BUILD_DIR`` to repeat the proof.
 It derives its copies of the group pipeline and the blend from the RTL and
 stops if the lines that it changes have moved.
 
+The four-lane derivative's sign-off run draws its mutants from the RTL as
+Yosys reads it at ``LANES`` = 4, so its numbers differ from those above. It
+caught 27 of 30 of the general draw (90%) and 18 of 20 of the control draw
+(90%). Four of its five survivors are mutations already judged above:
+
+* 6 and 20 of its general draw are 6 and 20 above.
+* 96 of its control draw is the lone buffered word of 95 above, in the left
+  image's bank for even rows and even words.
+* 100 of its control draw is the stale slot of 97 above, in lane 2.
+
+The fifth, 22 of the general draw, keeps the close flag of the abort marker
+at 0, so the marker passes as a group without lanes and closes no output
+beat, and an abort that comes while the marker waits in G drops it. With
+``LANES`` = 4 a group takes the pixels of one flow beat, or the rest of a
+row, and a row always starts a new beat, so no output beat is ever open
+between groups and the marker has nothing to close. Dropping the marker can
+only let a held configuration apply a cycle earlier, for which the
+specification sets no bound. In the twelve runs of the derivative's bench
+the mutant changed no figure and no cycle count, and the ``reset_fill``
+run's 42 aborted strips closed no beat early, as without it. This is an
+argument and a run, not a proof. With ``LANES`` = 3 the marker does close
+partial beats (11 of 41 aborted strips in the same run).
+
+The derivative's mutants were applied to the sign-off command's own compiled
+bench (``+signoff_mutant=N``), and 96 and 100 changed only cycle counts (by
+up to 2 cycles in ``workload`` and ``edges``), not a pixel. The narrow runs
+at 64, 80 and 104 columns did not catch them either.
+
 One caught mutant needs a note. Mutant 104 of the control draw makes the
 clock gate of lane 0's bottom tap at ``cx1`` in the right image follow the
 grant of the bank for odd rows, whatever the parity of the row. Lane 0 is
@@ -494,6 +522,41 @@ The release 1.2 sign-off configuration runs ``scale`` and ``scale_switch`` in
 place of the two second-seed runs of release 1.1, since the sign-off command
 takes at most 12 runs. The second seeds stay in the 1.1 configuration, on
 the frozen RTL.
+
+Narrow strips
+-------------
+
+The patched bench also holds the run ``narrow``. It sends four strips of
+``+width=W`` columns and 24 rows, placed in the middle of the window, with
+realistic flow and every stream always valid, and measures the rate as the
+workload run does. It prints the stall cycles by cause and ``FIGURE
+narrow_pixels_per_lane_cycle``, and fails under the rate that the
+specification states for that width and lane count (section Latency and
+rate), 0.8 of ``W / (20 LANES)`` and at most 0.8. ``+rate_floor=R``
+replaces that rate, which ``make lanes4-narrow-selftest`` uses to show the
+run failing at 0.99.
+
+``make lanes4-narrow`` runs it at four lanes at ``W`` = 104, 80 and 64, and
+``make eco-narrow`` at three lanes at ``W`` = 64 and 48, so that each lane
+count is run on both sides of its knee. The four-lane derivative's sign-off
+configuration carries the twelve runs of release 1.2, so the narrow runs go
+through make only, in CI and in ``make signoff``, and on the RTL alone.
+
+========= ===== ======== ========= ======================================================
+``LANES`` ``W`` rate     stated    stall cycles: conflict, forced write, residency,
+                                   credit, other
+========= ===== ======== ========= ======================================================
+4         128   0.9691   0.8       77, 1,453, 0, 0, 95 (``workload``)
+4         104   0.9451   0.8       42, 1,748, 52, 0, 90
+4         80    0.8197   0.8       42, 1,898, 266, 0, 153
+4         64    0.7070   0.64      22, 2,035, 438, 0, 195
+3         128   0.9567   0.8       133, 387, 0, 0, 1,203 (``workload``)
+3         64    0.9161   0.8       22, 1,659, 57, 0, 636
+3         48    0.7541   0.64      22, 1,903, 329, 0, 549
+========= ===== ======== ========= ======================================================
+
+The margin at ``W`` = 80 and four lanes is 2.5%, and the run has one seed,
+so that row of the specification rests on one measurement at its edge.
 
 What is not covered
 -------------------

@@ -36,6 +36,12 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `eco_curve_scale`_ 2     ECO           +6.7 ps   0         +7.8 ps  n/a        0 (router) n/a
 `eco_curve_scale`_ 2     sign-off      +18.0 ps  0         +10.0 ps 0          0          21,258 um2 (58%)
 `release_1_2`_           sign-off      +18.0 ps  0         +10.0 ps 0          0          21,258 um2 (58%)
+`lanes4_macro_hold`_ 1   placement     +69.3 ps  0         n/a      not routed not run    22,854 um2 (57%)
+`lanes4_macro_hold`_ 2   ECO           -13.5 ps  n/a       +9.8 ps  n/a        0 (router) n/a
+`lanes4_macro_hold`_ 3   ECO           +31.6 ps  0         +9.5 ps  n/a        0 (router) n/a
+`lanes4_macro_hold`_ 3   sign-off      +29.1 ps  0         +9.2 ps  0          0          23,095 um2 (58%)
+`lanes4_macro_hold`_ 4   ECO           +46.4 ps  0         +9.5 ps  n/a        0 (router) n/a
+`lanes4_macro_hold`_ 4   sign-off      +42.3 ps  0         +9.2 ps  0          0          23,116 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -53,6 +59,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_1: release_1_1.rst
 .. _eco_curve_scale: eco_curve_scale.rst
 .. _release_1_2: release_1_2.rst
+.. _lanes4_macro_hold: lanes4_macro_hold.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -82,10 +89,16 @@ curve scale ECO of release 1.2 on the 1.1 layout: the derivation of the
 patch, its first stage run that missed setup, the run that met it, and the
 ECO configuration's recorded sign-off run. Its ECO rows are the stage's own
 extraction. ``release_1_2`` is the release run of both configurations from
-a clean checkout, with the views.
+a clean checkout, with the views. ``lanes4_macro_hold`` records the
+four-lane derivative of release 1.3: its first placement (1), the block's
+way of clocking the macros early, which missed setup at the ECO stage (2),
+the trials that followed, the late write data that was adopted (3), its
+first sign-off run, which failed on the skew of delayed scan chain ends,
+and the run after the fix (4). Its pictures are ``lanes4_place.png``,
+``lanes4_congestion.png`` and ``lanes4_final.png``.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole
-sign-off run, written by ``signoff run --record``. ``final_picture.png`` is
+sign-off run of each configuration, written by ``signoff run --record``. ``final_picture.png`` is
 drawn by ``make picture-final``.
