@@ -42,6 +42,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `lanes4_macro_hold`_ 3   sign-off      +29.1 ps  0         +9.2 ps  0          0          23,095 um2 (58%)
 `lanes4_macro_hold`_ 4   ECO           +46.4 ps  0         +9.5 ps  n/a        0 (router) n/a
 `lanes4_macro_hold`_ 4   sign-off      +42.3 ps  0         +9.2 ps  0          0          23,116 um2 (58%)
+`release_1_3`_           sign-off      +42.3 ps  0         +9.2 ps  0          0          23,116 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -60,6 +61,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _eco_curve_scale: eco_curve_scale.rst
 .. _release_1_2: release_1_2.rst
 .. _lanes4_macro_hold: lanes4_macro_hold.rst
+.. _release_1_3: release_1_3.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -95,7 +97,9 @@ way of clocking the macros early, which missed setup at the ECO stage (2),
 the trials that followed, the late write data that was adopted (3), its
 first sign-off run, which failed on the skew of delayed scan chain ends,
 and the run after the fix (4). Its pictures are ``lanes4_place.png``,
-``lanes4_congestion.png`` and ``lanes4_final.png``.
+``lanes4_congestion.png`` and ``lanes4_final.png``. ``release_1_3`` is the
+release run of all three configurations from a clean checkout, with both
+sets of views; its row is the derivative's.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 

@@ -26,24 +26,25 @@ registers):
 ====================================== ========== ===========
 group                                  placement  after ECO
 ====================================== ========== ===========
-ingress (configuration to frame sum)   +77.6 ps   +31.6 ps
-blend unit                             +69.3 ps   +34.2 ps
-address unit (fraction products)       +77.8 ps   +53.0 ps
-occlusion, curve registers             +83.6 ps   +61.9 ps
-``out_tready`` to the output stage     +124.9 ps  +79.8 ps
-occlusion lookups with ``curve_scale`` +90.9 ps   +80.4 ps
-crossbar select to taps                +221.7 ps  +164.7 ps
-settled address to the macros          +250.9 ps  +206.1 ps
-write data to the macros               +377.6 ps  +375.9 ps
-macro read data to the taps            +412.2 ps  +423.8 ps
+ingress (``flow_tuser`` to ready)      +77.6 ps   +46.4 ps
+blend unit                             +69.3 ps   +52.1 ps
+address unit (fraction products)       +77.8 ps   +63.9 ps
+occlusion, curve registers             +83.6 ps   +67.4 ps
+occlusion lookups with ``curve_scale`` +90.9 ps   +78.2 ps
+``out_tready`` to the output stage     +124.9 ps  +81.4 ps
+crossbar select to taps                +221.7 ps  +172.2 ps
+settled address to the macros          +250.9 ps  +214.0 ps
+write data to the macros               +377.6 ps  +398.4 ps
+macro read data to the taps            +412.2 ps  +427.1 ps
 ====================================== ========== ===========
 
-The after-ECO column is the ECO stage's own extraction on the adopted
-layout below. The occlusion lookups that bind release 1.2 (+18.0 ps) have
-+80.4 ps here, because the scale logic is synthesized with the lookup and not
-patched beside it. ``out_tready`` keeps its path to the output register,
-FIFO pointer and credit return, whose slack does not depend on the lane
-count.
+The after-ECO column is the ECO stage's own extraction on the final layout
+(run 4 below). The occlusion lookups, which bind release 1.2 at +18.0 ps,
+keep +78.2 ps here, where synthesis builds the scale into the lookup
+instead of a patch beside it. The worst ``out_tready`` path ends at the
+output data register's clock gate, within the output stage. The risks
+therefore rank by slack as ingress, blend, address unit and occlusion,
+with the crossbar and macro paths far behind.
 
 Global routing
 --------------
@@ -52,13 +53,14 @@ Global routing
    :alt: guide density of the global routes on the four-lane placement
 
 The congestion picture, drawn by ``scripts/draw_congestion.py`` from the
-adopted layout's guides as for the three-lane build, shows the same pattern
+final layout's guides as for the three-lane build, shows the same pattern
 as there: the two inner channels (banks 2 and 3, banks 4 and 5), which face
 the middle of the south band, carry most of the load, and the outer two
-are light. 5,100 of 125,426 gcells are above 90% of their adjusted tracks
-(three lanes: 3,941 of 116,622), and the worst ratio is 1.57 on M4 (1.46).
-Global routing ended with 25 overflowing edges on M6 over the macros, and
-detailed routing with no violation, in 6 seconds.
+are light. On the final layout's routes 5,274 of 125,426 gcells are above
+90% of their adjusted tracks (three lanes: 3,941 of 116,622), and the worst
+ratio is 1.57 on M4 (1.46). The router's last congestion report, after the
+repair's reroute, counts 30 overflowing edges, all on M6, and detailed
+routing ended with no violation, in 6 seconds.
 
 The block's method
 ------------------
