@@ -108,7 +108,10 @@ late write data (adopted)  on their leaves  +12 to +23   3,256       +31.6 ps
 ========================== ================ ============ =========== ===========
 
 The hold buffer counts of the first five rows are those of the routed
-layout before the ECO, and of the last row the final layout. The rows:
+layout before the ECO, and of the last row the final layout. The buffer at
+the tap and the three branch variants were trial edits of the tree stage,
+withdrawn after these runs, so only the first two rows and the last can be
+rebuilt from the repository. The rows:
 
 * Target 5: a lower hold target kept three macros on first-level nets,
   which still carried the wires. It removed 950 buffers.
