@@ -33,9 +33,31 @@ proc read_constraints {sdc} {
 }
 
 # Fail on unconstrained endpoints
+# The clock pins of spare flops are tied low on purpose, so the report
+# leaves them out and counts them.
 proc check_endpoints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
   set text [string trim [read [set channel [open $report]]][close $channel]]
+  if {$::spare_clusters} {
+    set kept {}
+    set spares 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [string match $::spare_pattern $name]} {
+        incr spares
+      } else {
+        lappend kept $line
+      }
+    }
+    set lines {}
+    foreach line $kept next [lrange $kept 1 end] {
+      if {[string match "Warning: There are *" $line] && ![string match " *" $next]} {
+        continue
+      }
+      lappend lines $line
+    }
+    set text [string trim [join $lines "\n"]]
+    puts "constraints: $spares spare flop clock pins are tied low"
+  }
   if {$text ne ""} {
     puts $text
     error "check_setup found unconstrained or unclocked endpoints, see $report"

@@ -9,7 +9,7 @@ read_corners
 # reorder after the clock tree sets these first and orders them by clock leaf.
 if {![info exists stitch_order]} {
   set stitch_order location
-  set stitch_from 5_1_global
+  set stitch_from [expr {$spare_clusters ? "5_1_spares" : "5_1_global"}]
   set stitch_to 5_2_stitch
 }
 read_layout $stitch_from
@@ -49,11 +49,31 @@ proc driver_of {net through_gates} {
   error "net [$net getName] passes over 64 buffers"
 }
 
+# Tell spare flops by their tied clock
+# A spare scan flop keeps its clock pin on a tie cell until an ECO puts it
+# to use, so it has no clock to sort by and joins no chain.
+proc spare_flop {inst} {
+  if {![string match $::spare_pattern [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the scan flops by clock
 set flops {}
 set domain [dict create]
+set spare_count 0
 foreach inst [$block getInsts] {
   if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {[spare_flop $inst]} {
+      incr spare_count
+      continue
+    }
     set source [driver_of [[$inst findITerm CLK] getNet] 1]
     if {[string match "*ITerm*" $source]} {
       error "clock of [$inst getName] comes from [[$source getInst] getName], not a port"
@@ -68,7 +88,7 @@ foreach inst [$block getInsts] {
     dict set domain $inst [driver_of [[$inst findITerm CLK] getNet] 1]
   }
 }
-puts "scan_stitch: [llength $flops] scan flops"
+puts "scan_stitch: [llength $flops] scan flops, $spare_count spare flops left out"
 
 # Follow a net forward through buffers and inverters to its loads
 proc loads_of {net} {
@@ -309,6 +329,51 @@ foreach entry $chain_list {
   lappend checked_chains [list $clock $chain]
 }
 set chain_list $checked_chains
+
+# Borrow a unit for a chain that holds late registers alone
+# A chain along a write buffer can be late from end to end. Each late end
+# of such a chain takes the nearest unit that is not late from the middle
+# of another chain on the same clock.
+proc unit_place {unit} {
+  return [centre [[lindex $unit 0] getBBox]]
+}
+for {set index 0} {$index < [llength $chain_list]} {incr index} {
+  lassign [lindex $chain_list $index] clock chain
+  foreach end {head tail} {
+    set chain [lreverse $chain]
+    if {![unit_late [lindex $chain 0]]} {
+      continue
+    }
+    lassign [unit_place [lindex $chain 0]] end_x end_y
+    set best {}
+    for {set other 0} {$other < [llength $chain_list]} {incr other} {
+      lassign [lindex $chain_list $other] other_clock other_chain
+      if {$other == $index || $other_clock ne $clock} {
+        continue
+      }
+      for {set position 1} {$position < [llength $other_chain] - 1} {incr position} {
+        set unit [lindex $other_chain $position]
+        if {[unit_late $unit]} {
+          continue
+        }
+        lassign [unit_place $unit] x y
+        set span [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq {} || $span < [lindex $best 0]} {
+          set best [list $span $other $position]
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "no unit that is not late can end a chain on $clock"
+    }
+    lassign $best span other position
+    lassign [lindex $chain_list $other] other_clock other_chain
+    set chain [linsert $chain 0 [lindex $other_chain $position]]
+    lset chain_list $other [list $other_clock [lreplace $other_chain $position $position]]
+    incr kept_off
+  }
+  lset chain_list $index [list $clock $chain]
+}
 puts "scan_stitch: $kept_off chain ends moved off late registers"
 
 # Match the chains to the scan ports from west to east
@@ -432,6 +497,7 @@ foreach entry $placed_chains port $ports {
 }
 
 # Remove buffers that an old scan link leaves without loads
+# Spare buffers and inverters have no loads by design and stay.
 proc has_loads {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
@@ -449,7 +515,7 @@ if {$stitch_order eq "leaf"} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match $::spare_pattern [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -73,6 +73,12 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_layer_adjustments {M1-M7 0.25}
 
+# Spare cells
+# Only a base for metal-only changes has spare clusters. Scan flops named by
+# the pattern with a tied clock are spares and join no chain.
+set spare_clusters 0
+set spare_pattern spare_*
+
 # Timing ECO
 set eco_hold_margin 5
 

@@ -387,7 +387,7 @@ proc next_links {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       set links [concat $links [next_links [[$inst findITerm Y] getNet]]]
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend links $inst
@@ -396,11 +396,31 @@ proc next_links {net} {
   return $links
 }
 
+# Tell a spare flop by its name and its tied clock
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_flop {inst} {
+  return [expr {[string match $::spare_pattern [$inst getName]] && [tied [[$inst findITerm CLK] getNet]]}]
+}
+
 if {$kind eq "placed"} {
   set scan_flops [dict create]
   set domain [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master] && [spare_flop $inst]} {
+      continue
+    }
     if {[regexp {^(SDF|DFF)} $master]} {
       dict set domain $inst [driver_of [[$inst findITerm CLK] getNet] 1]
     }
@@ -492,6 +512,158 @@ if {$kind eq "placed"} {
   }
   if {$chain_faults == 0} {
     pass "$target_chains chains, each within one clock, hold every scan flop"
+  }
+}
+
+# Check the spare clusters
+# An unused spare has every input on a tie cell and its output open. A used
+# one has no tie left on its inputs. An unused spare flop has its clock tied,
+# so it is off the clock tree and the chain walk above never reaches it.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+if {$kind eq "placed" && $spare_clusters} {
+  set distance_limit [setting SPARE_DISTANCE_LIMIT 16.0]
+  set share_limits [setting SPARE_SHARE_LIMITS {1.5 2.5}]
+  set content [dict create $spare_tie 2]
+  foreach {master count} [concat $spare_gates $spare_flops] {
+    dict set content $master $count
+  }
+  set clusters [dict create]
+  set kinds [dict create]
+  set placed 0
+  set logic {}
+  set untied 0
+  set tied_used 0
+  set used 0
+  set flop_faults 0
+  set spare_flops_unused 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr placed
+    set name [$inst getName]
+    if {![regexp {^(spare_[a-z0-9]+_[0-9]+_[0-9]+)_} $name -> cluster]} {
+      lappend logic $inst
+      continue
+    }
+    dict lappend clusters $cluster $inst
+    dict incr kinds [$master getName]
+    if {[regexp {^TIE} [$master getName]]} {
+      continue
+    }
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set driving 1
+      }
+    }
+    set inputs [lmap iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {set iterm} else continue
+    }]
+    set tied_inputs [llength [lmap iterm $inputs {if {[tied [$iterm getNet]]} {set iterm} else continue}]]
+    if {$driving} {
+      incr used
+      if {$tied_inputs > 0} {
+        fail "used spare $name keeps $tied_inputs inputs on a tie cell"
+        incr tied_used
+      }
+    } elseif {$tied_inputs != [llength $inputs]} {
+      fail "unused spare $name has [expr {[llength $inputs] - $tied_inputs}] inputs off the tie cells"
+      incr untied
+    }
+    if {[regexp {^SDF} [$master getName]] && !$driving} {
+      incr spare_flops_unused
+      if {![spare_flop $inst]} {
+        fail "unused spare flop $name has a clock that is not tied, so it is on the clock tree"
+        incr flop_faults
+      }
+    }
+  }
+
+  # Count the clusters and their cells
+  set cluster_faults 0
+  set centres {}
+  dict for {cluster members} $clusters {
+    set held [dict create]
+    set x 0
+    set y 0
+    foreach inst $members {
+      dict incr held [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    foreach master [lsort -unique [concat [dict keys $content] [dict keys $held]]] {
+      set want [expr {[dict exists $content $master] ? [dict get $content $master] : 0}]
+      set have [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+      if {$want != $have} {
+        fail "cluster $cluster holds $have $master, not $want"
+        incr cluster_faults
+      }
+    }
+  }
+  set spare_total [tcl::mathop::+ 0 {*}[dict values $kinds]]
+  foreach master [lsort [dict keys $kinds]] {
+    puts [format "check_floorplan: spare %-22s %5d" $master [dict get $kinds $master]]
+  }
+  if {[dict size $clusters] == 0} {
+    fail "the layout has no spare clusters"
+  } elseif {$cluster_faults == 0} {
+    pass "[dict size $clusters] spare clusters, each with the set content"
+  }
+
+  # Hold the spare share of the placed cells
+  set share [expr {100.0 * $spare_total / $placed}]
+  lassign $share_limits share_low share_high
+  if {$share < $share_low || $share > $share_high} {
+    fail [format "%d spare cells are %.2f%% of %d placed cells, outside %.1f%% to %.1f%%" \
+      $spare_total $share $placed $share_low $share_high]
+  } else {
+    pass [format "%d spare cells, %.2f%% of %d placed cells" $spare_total $share $placed]
+  }
+
+  # Find the logic cell farthest from every cluster
+  set farthest 0.0
+  set farthest_name ""
+  foreach inst $logic {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest ""
+    foreach centre $centres {
+      set dx [expr {$x - [lindex $centre 0]}]
+      set dy [expr {$y - [lindex $centre 1]}]
+      set squared [expr {$dx * $dx + $dy * $dy}]
+      if {$nearest eq "" || $squared < $nearest} {
+        set nearest $squared
+      }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+  set farthest [microns [expr {sqrt($farthest)}]]
+  if {$farthest > $distance_limit} {
+    fail [format "%s is %.2f um from the nearest spare cluster, over %.1f um" $farthest_name $farthest $distance_limit]
+  } else {
+    pass [format "every logic cell within %.2f um of a spare cluster (%s farthest)" $farthest $farthest_name]
+  }
+
+  # Report the ties and the flops
+  if {$untied == 0 && $tied_used == 0} {
+    pass "[expr {$spare_total - [dict get $kinds $spare_tie]}] spares: $used used and free of ties, the rest tied low"
+  }
+  if {$flop_faults == 0} {
+    pass "$spare_flops_unused unused spare flops with their clocks tied, off the clock tree and every chain"
   }
 }
 

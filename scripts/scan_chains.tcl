@@ -88,13 +88,20 @@ proc next_links {net inversions} {
 }
 
 # Collect the scan flops and their clocks
+# A spare flop, named by the spare pattern and clocked from a tie cell, is
+# on no chain until an ECO puts it to use.
 set flop_clock [dict create]
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])} $master -> edge]} {
     continue
   }
   lassign [clock_source [[$inst findITerm CLK] getNet]] source inversions
+  if {[string match $spare_pattern [$inst getName]] && [regexp {\(TIE} $source]} {
+    incr spare_count
+    continue
+  }
   if {$source ni {clk fill_clk}} {
     fail "[$inst getName] is clocked from $source, not from a clock port"
     set source unknown
@@ -103,7 +110,7 @@ foreach inst [$block getInsts] {
   }
   dict set flop_clock $inst $source
 }
-puts "scan_chains: [dict size $flop_clock] scan flops in $netlist"
+puts "scan_chains: [dict size $flop_clock] scan flops and $spare_count spare flops in $netlist"
 
 # Count the scan ports
 set chain_count 0
