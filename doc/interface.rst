@@ -128,6 +128,15 @@ Reserved bits are ignored.
 [40:39] are reserved, and that release computes every strip as release 1.2
 does with ``curve_scale`` at 0. Send 0 there to get the same pixels from both.
 
+``view_select`` is new in release 1.4. In releases 1.1 and 1.2 bits [42:41]
+are reserved, and release 1.4 gives the pixels of release 1.2 when you send 0
+there. If your host leaves reserved bits undefined, clear these two. With 1 or
+2 each output pixel is the left or the right image's warped sample alone,
+whatever the occlusion weights and the ramp (section Blend of the
+specification). You can use this to calibrate the seam blender against each
+image in turn, or to keep one eye's panorama from the remaining camera when
+the other camera fails. The value 3 blends as 0 does.
+
 =========== ============ =============================================================
 bits        field        format
 =========== ============ =============================================================
@@ -136,7 +145,8 @@ bits        field        format
 [31:16]     height_m1    H - 1, unsigned (H is 1 to 65,536)
 [38:32]     col_offset   c0, unsigned, 0 to 127
 [40:39]     curve_scale  curve step of 2 >> curve_scale pixels, unsigned, 0 to 3 (release 1.2)
-[47:41]     reserved
+[42:41]     view_select  0 or 3 blend, 1 left image, 2 right image (release 1.4)
+[47:43]     reserved
 [63:48]     frac_start   interpolation fraction at column 0, unsigned, 16 fraction bits
 [79:64]     frac_step    fraction step a column, signed, 16 fraction bits
 [95:80]     ramp_start   blend ramp at column 0, unsigned, 16 fraction bits

@@ -79,6 +79,10 @@ beat. Reserved bits are ignored.
 reserves bits [47:39] and ignores them, and a configuration beat with
 ``curve_scale`` at 0 gives the same pixels in both releases.
 
+``view_select`` is present from release 1.4. Releases 1.1 and 1.2 reserve
+bits [42:41] and ignore them, and a configuration beat with ``view_select``
+at 0 gives the same pixels in release 1.4 as in release 1.2.
+
 =========== ============ ==========================================================
 bits        field        format
 =========== ============ ==========================================================
@@ -87,7 +91,8 @@ bits        field        format
 [31:16]     height_m1    H - 1, unsigned
 [38:32]     col_offset   c0, unsigned, 0 to 127
 [40:39]     curve_scale  occlusion curve scale, unsigned, 0 to 3 (release 1.2)
-[47:41]     reserved
+[42:41]     view_select  output image select, unsigned, 0 to 3 (release 1.4)
+[47:43]     reserved
 [63:48]     frac_start   interpolation fraction at column 0, unsigned, 16 fraction bits
 [79:64]     frac_step    fraction step per column, signed, 16 fraction bits
 [95:80]     ramp_start   blend ramp at column 0, unsigned, 16 fraction bits
@@ -227,6 +232,26 @@ The output pixel is, for each channel K::
 The luma byte is ``Y_out``, and the chroma byte is ``Cb_out`` for an even
 output column and ``Cr_out`` for an odd one. When both occlusion weights are
 zero at a column, ``S`` is zero and the pixel is mixed by the ramp alone.
+
+``view_select`` can replace ``t`` for a whole strip:
+
+=============== ==================================================
+``view_select`` ``t``
+=============== ==================================================
+0 or 3          as above
+1               0, the left image alone
+2               256, the right image alone
+=============== ==================================================
+
+At ``t`` = 0 the blend gives ``K_out = K'_left``, and at ``t`` = 256 it gives
+``K_out = K'_right``. The output pixel is then exactly the selected image's
+warped sample, as the bilinear filter rounds it, whatever the occlusion
+weights and the ramp, ``S`` = 0 included.
+
+``view_select`` is a strip setting, like ``curve`` and ``curve_scale``, and
+takes effect with the rest of its configuration beat. It applies from the
+first pixel of the strip that the beat starts, and never to a pixel of an
+earlier strip, however many of those are still in the pipeline.
 
 Window and tile buffer
 ----------------------
