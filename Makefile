@@ -68,12 +68,22 @@ $(KIT)/config.mk: $(KIT_STAMP)
 	bash flow/kit_setup.sh $(KIT)
 	@test -s $@
 
+# Insert spare cells after global placement where SPARES is set
+SPARES ?=
+ifneq ($(SPARES),)
+GLOBAL_STAGE := 5_1_spares
+$(eval $(call stamp,5_1_spares,$(R)/5_1_global.odb $(FLOW_COMMON) flow/spares.tcl))
+$(eval $(call layout_stage,5_1_spares,flow/spares.tcl))
+else
+GLOBAL_STAGE := 5_1_global
+endif
+
 $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST) $(KIT_READY) $(FLOW_COMMON) flow/floorplan.tcl,$(PLATFORM_DIR)))
 $(eval $(call stamp,2_taps,$(R)/1_floorplan.odb $(FLOW_COMMON) flow/taps.tcl))
 $(eval $(call stamp,3_scan,$(R)/2_taps.odb $(FLOW_COMMON) flow/scan_swap.tcl))
 $(eval $(call stamp,4_pdn,$(R)/3_scan.odb $(FLOW_COMMON) flow/pdn.tcl))
 $(eval $(call stamp,5_1_global,$(R)/4_pdn.odb $(FLOW_COMMON) flow/constraints.tcl flow/place.tcl $(SDC_FILES)))
-$(eval $(call stamp,5_2_stitch,$(R)/5_1_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl))
+$(eval $(call stamp,5_2_stitch,$(R)/$(GLOBAL_STAGE).odb $(FLOW_COMMON) flow/scan_stitch.tcl))
 $(eval $(call stamp,5_3_detail,$(R)/5_2_stitch.odb $(FLOW_COMMON) flow/constraints.tcl flow/detail_place.tcl $(SDC_FILES)))
 $(eval $(call stamp,6_1_tree,$(R)/5_3_detail.odb $(FLOW_COMMON) flow/constraints.tcl flow/cts.tcl $(SDC_FILES)))
 $(eval $(call stamp,6_2_reorder,$(R)/6_1_tree.odb $(FLOW_COMMON) flow/scan_reorder.tcl flow/scan_stitch.tcl))
@@ -233,7 +243,8 @@ formal:
 	python3 tests/formal/blend_quotient.py $(FORMAL_DIR)
 
 # Run everything that CI checks
-ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal lanes4-ci
+ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal lanes4-ci \
+	spare-ci view-select-ci
 
 # Run the whole sign-off on the routed design
 # Every step runs even when an earlier one fails, so that one run shows
@@ -241,7 +252,8 @@ ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equ
 # command counts as passed only with SIGNOFF PASS, since an open list also
 # exits 0.
 # Release 1.1 is signed off first, then the ECO on its layout, which is
-# release 1.2, and then the four-lane derivative of release 1.3.
+# release 1.2, the four-lane derivative of release 1.3, and last the
+# spare-cell base and its metal-only ECO of release 1.4.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="$$failed finish"; \
@@ -253,6 +265,8 @@ signoff:
 	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(R)/final.def || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	$(MAKE) --no-print-directory lanes4-signoff || failed="$$failed lanes4-signoff"; \
+	$(MAKE) --no-print-directory spare-signoff || failed="$$failed spare-signoff"; \
+	$(MAKE) --no-print-directory metal-signoff || failed="$$failed metal-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -444,8 +458,9 @@ VIEWS_WITHOUT_GDS = $(VIEWS)/viu.lef $(VIEWS)/viu.v $(VIEWS_SDC) \
 
 .PHONY: views views-without-gds views-selftest
 
-# The derivative's views are built too, in a folder of their own
-VIEWS_DERIVATIVES ?= lanes4-views
+# The views of the derivative and of release 1.4 are built too, each in a
+# folder of its own
+VIEWS_DERIVATIVES ?= lanes4-views metal-views
 
 views: views-without-gds $(VIEWS)/viu.gds $(VIEWS_DERIVATIVES)
 
@@ -1020,3 +1035,308 @@ lanes4-views: $(ECO_TREE)/rtl/files.f
 
 lanes4-views-selftest: $(ECO_TREE)/rtl/files.f
 	$(LANES4_MAKE) views-selftest
+
+# Release 1.4 view select
+# The second patch set applies after the release 1.2 patches, to a copy of
+# the frozen sources, so that the frozen RTL and the release 1.2 tree stay
+# as they are.
+VIEW_SELECT_DIR = build/view_select
+VIEW_SELECT_TREE = $(VIEW_SELECT_DIR)/tree
+VIEW_SELECT_PATCHES = $(ECO_PATCHES) eco/view_select/rtl.patch eco/view_select/model.patch eco/view_select/bench.patch
+
+.PHONY: view-select-tree
+
+view-select-tree: $(VIEW_SELECT_TREE)/rtl/files.f
+
+$(VIEW_SELECT_DIR)/tree.sum: $(VIEW_SELECT_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(VIEW_SELECT_PATCHES) $(ECO_SOURCES) > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(VIEW_SELECT_TREE)/rtl/files.f: $(VIEW_SELECT_DIR)/tree.sum
+	rm -rf $(VIEW_SELECT_TREE)
+	mkdir -p $(VIEW_SELECT_TREE)
+	cp -r rtl model tb $(VIEW_SELECT_TREE)/
+	for patch in $(VIEW_SELECT_PATCHES); do \
+	  echo "view select: applying $$patch"; \
+	  patch -d $(VIEW_SELECT_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -e 's@^+incdir+rtl@+incdir+$(VIEW_SELECT_TREE)/rtl@' -e 's@^rtl/@$(VIEW_SELECT_TREE)/rtl/@' rtl/files.f > $@
+
+# Run the simulator on the doubly patched tree, as view-select-sim-RUN
+VIEW_SELECT_SIM = $(MAKE) --no-print-directory RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	SIM_MODELS="$(wildcard $(VIEW_SELECT_TREE)/model/*.v $(VIEW_SELECT_TREE)/model/*.sv)" \
+	SIM_TB="$(wildcard $(VIEW_SELECT_TREE)/tb/*.sv)"
+
+view-select-sim-%: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(VIEW_SELECT_SIM) sim-$* SIM_DIR=$(VIEW_SELECT_DIR)/sim
+
+# Spare-cell base
+# The base builds the release 1.2 sources, the patched tree, at three lanes
+# with spare clusters, in folders of its own. Each target calls make again
+# with the base's variables, as spare-TARGET.
+SPARE_DIR = build/spare
+SPARE_FLOW = $(SPARE_DIR)/flow
+SPARE_SETTINGS = flow/settings_spare.tcl
+SPARE_SIGNOFF_CONFIG = signoff/viu_spare.toml
+SPARE_THREADS ?= 8
+SPARE_NETSIM = $(SPARE_DIR)/netsim
+
+# Own limits of the measurements, derived in the floorplan document
+SPARE_HOLD_BUFFER_LIMIT = 3900
+SPARE_PLACED_CELL_LIMIT = 66500
+
+SPARE_MAKE = $(MAKE) --no-print-directory LANES=3 SPARES=1 RTL_LIST=$(ECO_TREE)/rtl/files.f SYNTH_DIR=$(SPARE_DIR)/synth \
+	FLOW_RESULTS=$(SPARE_FLOW) FLOW_SETTINGS=$(SPARE_SETTINGS) FLOW_THREADS=$(SPARE_THREADS) \
+	SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/spare NETSIM_DIR=$(SPARE_NETSIM) \
+	HOLD_BUFFER_LIMIT=$(SPARE_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(SPARE_PLACED_CELL_LIMIT) \
+	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
+
+.PHONY: spare-signoff spare-ci
+
+# Run any target of the block on the base, as spare-TARGET
+spare-%: $(ECO_TREE)/rtl/files.f
+	$(SPARE_MAKE) $*
+
+# Rank the view select's patch points by slack
+.PHONY: patch-points
+
+patch-points: $(R)/$(MEASURE_STAGE).odb
+	@mkdir -p $(MEASURE_REPORTS)
+	$(MEASURE) scripts/patch_points.tcl 2>&1 | tee $(MEASURE_REPORTS)/patch_points_$(MEASURE_STAGE).log
+
+# Show that each spare check fails on a broken copy of the placed base
+# One copy changes a spare NOR2 into a NAND2, one moves a whole cluster onto
+# another, one takes a spare input off its tie, and one puts a spare flop on
+# the clock. A share range that the base misses stands in for a wrong count.
+SPARE_SELFTEST = $(SPARE_FLOW)/selftest/spares
+SPARE_PLACED = $(SPARE_FLOW)/5_3_detail.def
+SPARE_CHECK = CHECK_KIND=placed FLOW_SETTINGS=$(SPARE_SETTINGS) $(CHECK_FLOORPLAN)
+
+# $(call spare_fails,CASE,SETTINGS,MESSAGE) passes only when the check fails
+# on CASE.def with MESSAGE
+define spare_fails
+	@if $(2) CHECK_DEF=$(SPARE_SELFTEST)/$(1).def $(SPARE_CHECK) > $(SPARE_SELFTEST)/$(1).log 2>&1; then \
+	  echo "spare-selftest: the check passed $(1)"; exit 1; \
+	elif grep -q "$(3)" $(SPARE_SELFTEST)/$(1).log; then \
+	  echo "spare-selftest: the check failed on $(1) as it must:"; grep -m 2 "$(3)" $(SPARE_SELFTEST)/$(1).log; \
+	else \
+	  tail -n 20 $(SPARE_SELFTEST)/$(1).log; echo "spare-selftest: the check failed on $(1) for another reason"; exit 1; \
+	fi
+endef
+
+.PHONY: spare-selftest
+
+spare-selftest: $(ECO_TREE)/rtl/files.f
+	$(SPARE_MAKE) place
+	@mkdir -p $(SPARE_SELFTEST)
+	awk '$$1 == "-" && $$2 == "spare_south_1_4_nor2x1_0" {sub(/NOR2x1_/, "NAND2x1_")} {print}' \
+	  $(SPARE_PLACED) > $(SPARE_SELFTEST)/kind_changed.def
+	$(call spare_fails,kind_changed,,cluster spare_south_1_4 holds 4 NAND2x1)
+	awk '$$1 == "-" && $$2 == "spare_north_0_0_tie0" {x = $$(NF - 4); y = $$(NF - 3)} \
+	  $$1 == "-" && index($$2, "spare_south_1_4_") == 1 && /PLACED/ {$$(NF - 4) = x; $$(NF - 3) = y} {print}' \
+	  $(SPARE_PLACED) > $(SPARE_SELFTEST)/cluster_moved.def
+	$(call spare_fails,cluster_moved,,from the nearest spare cluster)
+	sed 's/ ( spare_south_1_4_nor2x1_0 A )//' $(SPARE_PLACED) > $(SPARE_SELFTEST)/input_untied.def
+	$(call spare_fails,input_untied,,unused spare spare_south_1_4_nor2x1_0 has 1 inputs off the tie cells)
+	sed -e 's/ ( spare_south_1_4_sdfhx1_0 CLK )//' \
+	  -e 's/^\( *- clk ( PIN clk )\)/\1 ( spare_south_1_4_sdfhx1_0 CLK )/' $(SPARE_PLACED) > $(SPARE_SELFTEST)/flop_clocked.def
+	$(call spare_fails,flop_clocked,,unused spare flop spare_south_1_4_sdfhx1_0 has a clock)
+	$(call spare_fails,flop_clocked,,1 scan flops are on no chain)
+	cp $(SPARE_PLACED) $(SPARE_SELFTEST)/share.def
+	$(call spare_fails,share,SPARE_SHARE_LIMITS="2.0 2.5",outside 2.0% to 2.5%)
+	@echo "spare-selftest: every spare check failed on its broken copy"
+
+# Run what CI needs of the base
+# The flow runs through placement with the spares, and the floorplan check
+# with its spare checks, the early sign-off and the equivalence of the
+# placed netlist run on it.
+spare-ci: $(ECO_TREE)/rtl/files.f
+	$(SPARE_MAKE) ci-flow
+	$(MAKE) --no-print-directory spare-selftest
+	$(SPARE_MAKE) ci-equivalence
+	$(SPARE_MAKE) ci-early
+
+# Sign off the base and run the project checks on it
+spare-signoff: $(ECO_TREE)/rtl/files.f
+	@failed=""; \
+	$(SPARE_MAKE) finish || failed="$$failed spare-finish"; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(SPARE_DIR)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(SPARE_DIR)/signoff.log || failed="$$failed spare-sign-off"; \
+	$(SPARE_MAKE) check-floorplan PLACED_DEF=$(SPARE_FLOW)/final.def || failed="$$failed spare-check-floorplan"; \
+	$(MAKE) --no-print-directory spare-selftest || failed="$$failed spare-selftest"; \
+	$(SPARE_MAKE) measure || failed="$$failed spare-measure"; \
+	$(SPARE_MAKE) scan-sim NETLIST_DEF=$(SPARE_FLOW)/final.def || failed="$$failed spare-scan-sim"; \
+	$(SPARE_MAKE) reset-sim NETLIST_DEF=$(SPARE_FLOW)/final.def || failed="$$failed spare-reset-sim"; \
+	$(MAKE) --no-print-directory spare-equivalence || failed="$$failed spare-equivalence"; \
+	if [ -n "$$failed" ]; then echo "spare-signoff: failed:$$failed"; exit 1; fi; \
+	echo "spare-signoff: every step passed"
+
+# Prove the base's final netlist equal to the release 1.2 RTL
+$(SPARE_DIR)/final.v: $(SPARE_FLOW)/final.odb flow/write_netlist.tcl
+	NETLIST_DEF=$(SPARE_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+.PHONY: spare-equivalence
+
+spare-equivalence: $(SPARE_DIR)/final.v $(ECO_TREE)/rtl/files.f
+	$(SPARE_MAKE) -o $(SPARE_DIR)/final.v equivalence EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
+	  EQUIV_STAGES=$(SPARE_DIR)/synth/stages EQUIV_NETLIST=$(SPARE_DIR)/final.v EQUIV_DIR=$(SPARE_DIR)/equivalence
+
+# Release 1.4 metal-only ECO
+# The view select goes onto the routed spare-cell base through its spare
+# cells and wires alone. The patch comes from a synthesis of the doubly
+# patched RTL, and its layout stage works on the base's final database.
+METAL_DIR = build/metal_eco
+METAL_FLOW = $(METAL_DIR)/flow
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+METAL_SIGNOFF_CONFIG = signoff/viu_metal_eco.toml
+METAL_THREADS ?= 6
+METAL_NETSIM = $(METAL_DIR)/netsim
+METAL_VIEWS ?= build/views_metal_eco
+
+METAL_MAKE = $(MAKE) --no-print-directory LANES=3 SPARES=1 RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	SYNTH_DIR=$(METAL_SYNTH_DIR) FLOW_RESULTS=$(METAL_FLOW) FLOW_SETTINGS=$(SPARE_SETTINGS) FLOW_THREADS=$(METAL_THREADS) \
+	SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/metal_eco NETSIM_DIR=$(METAL_NETSIM) \
+	VIEWS=$(METAL_VIEWS) VIEWS_RESULTS=$(METAL_FLOW) VIEWS_DERIVATIVES= \
+	HOLD_BUFFER_LIMIT=$(SPARE_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(SPARE_PLACED_CELL_LIMIT) \
+	SIM_MODELS="$(wildcard $(VIEW_SELECT_TREE)/model/*.v $(VIEW_SELECT_TREE)/model/*.sv)" \
+	SIM_TB="$(wildcard $(VIEW_SELECT_TREE)/tb/*.sv)"
+
+.PHONY: metal-synth metal-eco metal-finish metal-signoff metal-equivalence metal-check-floorplan metal-layers \
+	metal-layers-selftest metal-views metal-views-selftest
+
+# Synthesize the doubly patched RTL
+metal-synth: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) synth
+
+$(METAL_SYNTH_DIR)/viu.v: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) synth
+
+# Derive the patch from the base's netlist
+$(METAL_DIR)/base.v: $(SPARE_FLOW)/final.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(SPARE_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+$(METAL_DIR)/patch.tcl: $(METAL_DIR)/base.v $(METAL_SYNTH_DIR)/viu.v eco/view_select/derive.py eco/derive_patch.py | $(KIT)/config.mk
+	python3 eco/view_select/derive.py $(METAL_DIR)/base.v $(SPARE_FLOW)/final.def $(METAL_SYNTH_DIR)/viu.v $@ \
+	  $(ECO_LIBERTY) 2>&1 | tee $(METAL_DIR)/derive.log
+	@test -s $@
+
+# Apply the patch to the routed base
+METAL_INPUTS = $(SPARE_FLOW)/final.odb $(METAL_DIR)/patch.tcl $(FLOW_COMMON) $(SPARE_SETTINGS) flow/constraints.tcl \
+	eco/view_select/metal_eco.tcl $(SDC_FILES)
+
+$(METAL_FLOW)/eco.sum: $(METAL_INPUTS) FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(METAL_INPUTS) > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(METAL_FLOW)/final.odb: $(METAL_FLOW)/eco.sum
+	@echo "flow: view select metal-only ECO"
+	FLOW_RESULTS=$(METAL_FLOW) FLOW_THREADS=$(METAL_THREADS) FLOW_SETTINGS=$(SPARE_SETTINGS) \
+	  ECO_START=$(SPARE_FLOW)/final.odb ECO_PATCH=$(METAL_DIR)/patch.tcl \
+	  $(PNR) -exit eco/view_select/metal_eco.tcl 2>&1 | tee $(METAL_FLOW)/eco.log
+	@test -s $@
+
+$(METAL_FLOW)/final.gds: $(METAL_FLOW)/final.odb flow/merge_gds.tcl
+	FLOW_RESULTS=$(METAL_FLOW) tclsh flow/merge_gds.tcl 2>&1 | tee $(METAL_FLOW)/merge_gds.log
+	@test -s $@
+
+metal-eco: $(METAL_FLOW)/final.odb
+
+metal-finish: $(METAL_FLOW)/final.gds
+
+# Prove the ECO layout's netlist equal to the doubly patched RTL
+$(METAL_DIR)/final.v: $(METAL_FLOW)/final.odb flow/write_netlist.tcl
+	NETLIST_DEF=$(METAL_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+# The proof reads a copy in which the two spare flops that became the
+# select registers carry those registers' names, as the patch lists them.
+# The checker pairs registers by name or behaviour, and under spare names it
+# pairs neither them nor the registers that they feed. A name changes no
+# function.
+$(METAL_DIR)/final_named.v: $(METAL_DIR)/final.v $(METAL_DIR)/patch.tcl eco/view_select/name_registers.py
+	python3 eco/view_select/name_registers.py $(METAL_DIR)/patch.tcl $< $@
+
+metal-equivalence: $(METAL_DIR)/final_named.v $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) -o $(METAL_DIR)/final_named.v equivalence EQUIV_RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	  EQUIV_STAGES=$(SPARE_DIR)/synth/stages EQUIV_NETLIST=$(METAL_DIR)/final_named.v EQUIV_DIR=$(METAL_DIR)/equivalence
+
+# Check the ECO layout as a placed design, with the spare checks
+metal-check-floorplan: $(METAL_FLOW)/final.odb
+	CHECK_KIND=floorplan FLOW_SETTINGS=$(SPARE_SETTINGS) CHECK_DEF=$(SPARE_FLOW)/1_floorplan.def $(CHECK_FLOORPLAN)
+	CHECK_KIND=placed FLOW_SETTINGS=$(SPARE_SETTINGS) CHECK_DEF=$(METAL_FLOW)/final.def $(CHECK_FLOORPLAN)
+
+# List the GDS layers that the ECO changed
+# A layer-by-layer comparison of the base's and the ECO's GDS gives the
+# masks that the change needs. It measures only: the sign-off's frozen check
+# judges the base layers.
+METAL_LAYERS = $(METAL_DIR)/layers.rpt
+LAYER_PROPERTIES = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+metal-layers: $(METAL_FLOW)/final.gds $(SPARE_FLOW)/final.gds scripts/layer_diff.py
+	python3 scripts/layer_diff.py $(SPARE_FLOW)/final.gds $(METAL_FLOW)/final.gds $(LAYER_PROPERTIES) $(METAL_LAYERS)
+	@cat $(METAL_LAYERS)
+
+# Show that the comparison finds a box added on M8, which the ECO leaves
+METAL_LAYERS_SELFTEST = $(METAL_DIR)/selftest
+
+metal-layers-selftest: $(SPARE_FLOW)/final.gds scripts/layer_diff.py
+	@mkdir -p $(METAL_LAYERS_SELFTEST)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.top_cells()[0]; top.shapes(layout.layer(80, 0)).insert(db.Box(0, 0, 2000, 2000)); \
+	  layout.write(sys.argv[2])' $(SPARE_FLOW)/final.gds $(METAL_LAYERS_SELFTEST)/box_on_m8.gds
+	python3 scripts/layer_diff.py $(SPARE_FLOW)/final.gds $(METAL_LAYERS_SELFTEST)/box_on_m8.gds \
+	  $(LAYER_PROPERTIES) $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt > $(METAL_LAYERS_SELFTEST)/box_on_m8.log 2>&1
+	@if grep -q "^80/0 .* 4.0000 " $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt && grep -q "^1 layers differ" $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt; then \
+	  echo "metal-layers-selftest: the comparison found the box on M8 alone, as it must"; \
+	else \
+	  cat $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt; echo "metal-layers-selftest: the comparison missed the box on M8"; exit 1; \
+	fi
+
+# Run the workload and latency at every view select value
+# The figures are held to the specification as eco-scales holds them.
+VIEW_SELECT_VALUES = 1 2 3
+
+.PHONY: view-select-values view-select-ci
+
+view-select-values: $(VIEW_SELECT_TREE)/rtl/files.f
+	@for value in $(VIEW_SELECT_VALUES); do \
+	  for run in workload latency; do \
+	    $(VIEW_SELECT_SIM) sim-$$run SIM_PLUSARGS=+view_select=$$value SIM_DIR=$(VIEW_SELECT_DIR)/sim/value$$value > /dev/null || \
+	      { echo "view-select-values: $$run at view_select $$value did not pass"; exit 1; }; \
+	    $(call check_figures,$(VIEW_SELECT_DIR)/sim/value$$value/$$run.log) || exit 1; \
+	  done; \
+	done
+
+# Run what CI needs of the view select in the simulator
+view-select-ci: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(VIEW_SELECT_SIM) sim-view_select SIM_DIR=$(VIEW_SELECT_DIR)/sim/ci
+	$(MAKE) --no-print-directory view-select-values
+
+# Sign off the ECO layout and run the project checks on it
+# The floorplan check reads the ECO's final DEF as a placed design with the
+# spare checks, and the netlist simulations shift through every chain,
+# the two new registers included.
+metal-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
+	@failed=""; \
+	$(MAKE) --no-print-directory metal-finish metal-synth || failed="$$failed metal-build"; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(METAL_DIR)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(METAL_DIR)/signoff.log || failed="$$failed metal-sign-off"; \
+	$(MAKE) --no-print-directory metal-check-floorplan || failed="$$failed metal-check-floorplan"; \
+	$(METAL_MAKE) -o $(METAL_FLOW)/final.odb measure || failed="$$failed metal-measure"; \
+	$(METAL_MAKE) scan-sim NETLIST_DEF=$(METAL_FLOW)/final.def || failed="$$failed metal-scan-sim"; \
+	$(METAL_MAKE) reset-sim NETLIST_DEF=$(METAL_FLOW)/final.def || failed="$$failed metal-reset-sim"; \
+	$(MAKE) --no-print-directory metal-equivalence || failed="$$failed metal-equivalence"; \
+	$(MAKE) --no-print-directory metal-layers metal-layers-selftest || failed="$$failed metal-layers"; \
+	$(MAKE) --no-print-directory view-select-values || failed="$$failed view-select-values"; \
+	if [ -n "$$failed" ]; then echo "metal-signoff: failed:$$failed"; exit 1; fi; \
+	echo "metal-signoff: every step passed"
+
+# Build and check the hand-off views of release 1.4
+metal-views: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) -o $(METAL_FLOW)/final.odb views
+
+metal-views-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) -o $(METAL_FLOW)/final.odb views-selftest
