@@ -1340,3 +1340,13 @@ metal-views: $(VIEW_SELECT_TREE)/rtl/files.f
 
 metal-views-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(METAL_MAKE) -o $(METAL_FLOW)/final.odb views-selftest
+
+# Draw the base with its spare cells, and those that the ECO uses
+SPARE_PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
+.PHONY: metal-picture
+
+metal-picture: $(METAL_DIR)/spares.png
+
+$(METAL_DIR)/spares.png: $(METAL_FLOW)/final.odb $(METAL_DIR)/patch.tcl scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(METAL_FLOW)/final.def $(METAL_DIR)/patch.tcl $@ $(SPARE_PICTURE_LEFS)

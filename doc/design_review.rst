@@ -221,6 +221,53 @@ and the release run is that of release 1.1.
 Rows V1 to V3 are the findings of the review of release 1.1, and rows D1 to
 D4 those of the review of the four-lane derivative's plan.
 
+The plan of release 1.4, the spare-cell base and the view select, had a
+review of its own. Its findings reuse the ids S1 to S3 and are listed apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The routes first listed for the right image alone cannot reach
+       ``t`` = 256. With ``ramp_start`` = 0, column 0 has ``r`` = 0, so
+       clearing WL also gives WR = 0, ``S`` = 0 and ``t`` = ``r`` = 0, the
+       failed camera's pixel. Forcing ``r`` cannot reach 256 either.
+     - high
+     - The select clears the ramp share for the left image and, for the
+       right image, clears the ramp complement and sets bit 0 of WR, so
+       the blend takes its left-zero branch. ``t`` is 0 or 256 in every
+       case, ``S`` = 0 included.
+     - ``view_select`` (every value at ``r`` = 0 and 255, both and one curve
+       weight 0, a value change between strips in flight, an abort and each
+       reset mid-traffic); ``make view-select-values``; the release 1.4
+       sign-off runs of ``viu_metal_eco``
+   * - S2
+     - The scan stitch traces every scan flop's clock to a port and stops on
+       a spare flop's tie cell, and the chain check fails on every spare flop
+       outside a chain, on the base and on the ECO.
+     - medium
+     - The stitch, the reorder and the chain checks leave out scan flops
+       whose name matches ``spare_*`` and whose clock comes from a tie cell.
+       Releases 1.1 to 1.3 rebuild bit for bit.
+     - the base built to its merged GDS; ``make spare-check-floorplan`` and
+       ``make metal-check-floorplan`` (chains on both layouts);
+       ``make spare-selftest`` (a spare flop moved onto the clock fails the
+       chain check); scan shift through every chain of the ECO layout
+   * - S3
+     - The spares push the base over release 1.1's limit of 64,500 placed
+       cells.
+     - medium
+     - ``viu_spare`` has its own limits, 66,500 placed cells and 3,900 hold
+       buffers, derived in the floorplan document by the four-lane
+       derivative's rule with the spares counted.
+     - ``make spare-measure`` on the base layout
+
 The review also recomputed the bank map, the merging of equal reads, the
 ring size, the port bandwidth, the output packing, the outline, the pins per
 edge, the read, address and stall timing, the latency and the power, and

@@ -183,6 +183,102 @@ derivative
 Each chain's last flop drives its ``scan_out`` pin through a buffer of its
 own, since its output also feeds the logic.
 
+Spare cells
+-----------
+
+The base of release 1.4 (``viu_spare``) holds spare cells, so that a later
+function change can go in on the metal and via masks alone. It is the release
+1.2 function at ``LANES`` = 3, and its outline, macro row, pins and chains
+come from its own netlist by the steps above. A layout stage of its own
+(``flow/spares.tcl``) adds the spares after global placement and before the
+clock tree, and detailed placement then legalizes them with the rest.
+
+The stage reads the standard-cell regions from the rows: the rows above the
+macros form the north fill strip, those below the south band, and those
+between two macros a channel. Each region gets the fewest clusters on a
+regular grid whose cells have a half-diagonal of at most 15 um, so that no
+place is farther than 15 um from a cluster centre:
+
+============ =================== ================
+region       size                clusters
+============ =================== ================
+north strip  235.98 x 17.55 um   10 x 1
+channels     17.39 x 83.97 um    1 x 4 each
+south band   235.98 x 55.08 um   10 x 3
+============ =================== ================
+
+This gives 56 clusters. A cluster fills two rows about its centre, the gates
+in one row and the two scan flops in the other, and each row has a tie cell
+that holds all its inputs low.
+
+The content follows from the view select, the change that release 1.4
+takes through the spares, and from a margin for one later change of the same
+size. The view select forces the next value of 54 registers to a constant
+and copies the head select of two configuration bits. With flops that have
+only an inverted output, each forced bit takes an inverter and a NOR2 or
+NAND2, so the patch needs far more two-input gates and inverters than the
+plan's estimate of 30 to 60 gates:
+
+============ ============ ============== =========== ==========
+kind         view select  with a second  a cluster   in all
+                          change
+============ ============ ============== =========== ==========
+NOR2x1       59           118            3           168
+INVx1        62           124            4           224
+NAND2x1      7            14             3           168
+AOI22x1      0            0              1           56
+OAI22x1      0            0              1           56
+XOR2x1       0            0              1           56
+BUFx2        0            0              1           56
+BUFx4f       6            12             1           56
+SDFHx1       2            4              2           112
+TIELOx1                                  2           112
+============ ============ ============== =========== ==========
+
+NOR2 and inverters are sized by the doubled need over 56 clusters. NAND2 and
+inverters get one more than that need, and the kinds that the view select
+does not use get one each, so that the spares stay above 1.5% of the placed
+cells after the tree and hold repair have added theirs. Each cluster holds
+17 spares and two tie cells, 1,064 cells in all, 1.61% of the 66,226 placed
+cells of the final base. The spares and their ties take 122 um2 of cell area.
+
+Spare gates are ``dont_touch``, so repair leaves them alone. Spare flops are
+not, because the clock tree builder stops on a ``dont_touch`` flop. Their
+D, SI, SE and clock pins are tied low, so they are off the clock tree, and
+the scan stitch, the reorder and the chain trace leave out scan flops whose
+name matches ``spare_*`` and whose clock comes from a tie cell. Such flops
+join no chain until an ECO uses them.
+
+The base clocks the macros' write data late, as the four-lane derivative
+does, with a tree-stage target of 35 ps for the write-data hold (see the
+base's run record for the method and the attempts before it).
+
+``make spare-check-floorplan`` adds the spare checks to the floorplan
+check: every cluster's content, a spare share of 1.5% to 2.5% of the placed
+cells, every logic cell within 16 um of a cluster centre (the 15 um reach
+and 1 um for legalization), every input of an unused spare on a tie cell and
+none of a used one, and every unused spare flop's clock tied.
+``make spare-selftest`` breaks five copies of the placed base (a NOR2 made
+a NAND2, a cluster moved onto another, a spare input taken off its tie, a
+spare flop put on the clock, and a share range that the base misses) and
+passes only if the check fails on each in the expected way.
+
+Limits of the base's measurements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's limit of 64,500 placed cells left no room for the spares, so
+the base has limits of its own, derived by the four-lane derivative's rule
+from the base's routed layout, spares counted:
+
+* hold buffers: the groups whose cause the base keeps, 2,347 behind input
+  ports and 724 on scan links between leaves, plus release 1.1's allowance
+  of 738 for the rest, 3,809, rounded up to 3,900,
+* placed cells: 66,226 less 3,899 hold buffers plus 3,900, 66,227, rounded up
+  to 66,500.
+
+``make spare-measure`` applies both. The final base measures 3,899 and
+66,226, one hold buffer under its limit.
+
 Building and checking
 ---------------------
 

@@ -575,3 +575,60 @@ What is not covered
   concern the floorplan, the crossings' timing and the power grid, and are
   covered by the layout flow and the sign-off checks, not by this bench.
 * ``fill_clk`` at another period than 1.25 ns.
+
+Release 1.4 runs
+----------------
+
+The release 1.4 bench is the release 1.2 bench with
+``eco/view_select/bench.patch`` applied after it in
+``build/view_select/tree``, and its model takes
+``eco/view_select/model.patch``. The model reads ``view_select`` from each
+configuration beat and sets ``t`` to 0 or 256 for the strip. The bench still
+sends random values in the reserved bits [47:43]. With ``+view_select=N``
+every configuration beat of any run carries that value (0 by default, and a
+value outside 0 to 3 fails the run), and a mismatch message names the
+strip's value.
+
+=================== ===================================================================
+run                 what it covers
+=================== ===================================================================
+``view_select``     Each value on three strips, with column 0 at ``r`` = 0 and a column
+                    at ``r`` = 255, curves with zero entries and flows that give pixels
+                    with both curve weights 0, the left alone 0 and the right alone 0,
+                    and one strip of flat images of opposite value, so that a share of
+                    255 against 256 shows. Then 13 strips back to back, twice, whose
+                    order covers every ordered pair of values, the second pass reversed
+                    under output back-pressure. Then each reset (core, fill, both) once
+                    mid-strip and once just after a strip's last flow beat, each followed
+                    by strips at 1 and 2; the fill resets abort strips in flight. It fails
+                    if a value lacks any of those cases, if a configuration beat is taken
+                    with nothing of the strip before in flight, or if a pixel next to a
+                    switch keeps its share, and prints the pixels checked a value.
+=================== ===================================================================
+
+``make view-select-values`` runs ``workload`` and ``latency`` at values 1,
+2 and 3 and holds them to 0.8 pixels per lane and cycle and 16 cycles with
+the figure check of ``make eco-scales``. Every value gives 0.9567 pixels per
+lane and cycle and a worst latency of 14 cycles at ``LANES`` = 3.
+
+On broken copies of the doubly patched RTL the ``view_select`` run caught
+every one of 19 edits of the view select: the decode constants, the ramp
+masks, the floor of 1 on WR, the field bits and their order, the hold
+multiplexers, and a configuration applied while G+1 to G+3 still hold
+pixels. Only ``view_select`` catches the last one among the release 1.4
+runs, so it must stay in the sign-off list. On a model copy that blends
+value 2, it failed on 599 beats.
+
+These are weaknesses of the new run:
+
+* With ``+view_select`` at 1 or 2 the curve no longer reaches the output, so
+  ``scale`` and ``weights`` test the curve only at 0 and 3.
+* The run prints no latency figure, because its random flow leaves no
+  conflict-free pixels; the latency at each value comes from ``latency``.
+* Dropping either ``beats == 0`` or ``!group_valid`` from the condition that
+  applies a configuration survives every run. Both terms are release 1.2
+  logic and are probably redundant; no proof says so.
+
+The release 1.4 sign-off configuration runs ``view_select`` in place of
+``scale_switch``, since the sign-off command takes at most 12 runs.
+``scale_switch`` stays in the release 1.2 configuration.

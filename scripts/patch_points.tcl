@@ -93,6 +93,7 @@ point "curve_left_g1, output" -from [get_pins -hierarchical lanes*.occlusion.cur
 point "curve_right_g1, output" -from [get_pins -hierarchical lanes*.occlusion.curve_right_g1*/CLK]
 point "weight_left_g2, output" -from [get_pins -hierarchical lanes*.occlusion.weight_left_g2*/CLK]
 point "weight_right_g2, output" -from [get_pins -hierarchical lanes*.occlusion.weight_right_g2*/CLK]
+point "weight_right_g2 bit 0, next value" -to [get_pins -hierarchical {lanes*.occlusion.weight_right_g2[0]*/D}]
 point "ramp_out, output" -from [get_pins -hierarchical lanes*.occlusion.ramp_out*/CLK]
 point "blend G+3 registers, next value" -to [get_pins -hierarchical lanes*.blend.*_g3*/D]
 set rank 0
