@@ -904,14 +904,15 @@ ECO_LATENCY_BOUND = 16
 ECO_SIM = $(MAKE) --no-print-directory RTL_LIST=$(ECO_TREE)/rtl/files.f \
 	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
 
-# $(call check_figures,LOG,LIMIT NAME) holds a run's figures to the goals
-check_figures = awk -v rate_goal=$(ECO_RATE_GOAL) -v latency_bound=$(ECO_LATENCY_BOUND) \
+# $(call check_figures,LOG,NAME) holds a run's figures to the goals and
+# prints them under NAME, eco-scales by default
+check_figures = awk -v rate_goal=$(ECO_RATE_GOAL) -v latency_bound=$(ECO_LATENCY_BOUND) -v name=$(or $(2),eco-scales) \
 	'/^FIGURE pixels_per_lane_cycle / {rate = $$3; rates++} /^FIGURE latency_cycles / {latency = $$3; latencies++} \
 	END { \
-	  if (!latencies) {print "eco-scales: FAIL " FILENAME " gives no latency"; exit 1} \
-	  if (latency > latency_bound) {print "eco-scales: FAIL " FILENAME ": latency " latency " cycles over " latency_bound; exit 1} \
-	  if (rates && rate < rate_goal) {print "eco-scales: FAIL " FILENAME ": " rate " pixels per lane and cycle under " rate_goal; exit 1} \
-	  print "eco-scales: " FILENAME ": latency " latency " cycles" (rates ? ", " rate " pixels per lane and cycle" : "")}' $(1)
+	  if (!latencies) {print name ": FAIL " FILENAME " gives no latency"; exit 1} \
+	  if (latency > latency_bound) {print name ": FAIL " FILENAME ": latency " latency " cycles over " latency_bound; exit 1} \
+	  if (rates && rate < rate_goal) {print name ": FAIL " FILENAME ": " rate " pixels per lane and cycle under " rate_goal; exit 1} \
+	  print name ": " FILENAME ": latency " latency " cycles" (rates ? ", " rate " pixels per lane and cycle" : "")}' $(1)
 
 .PHONY: eco-scales eco-scales-selftest
 
@@ -1306,7 +1307,7 @@ view-select-values: $(VIEW_SELECT_TREE)/rtl/files.f
 	  for run in workload latency; do \
 	    $(VIEW_SELECT_SIM) sim-$$run SIM_PLUSARGS=+view_select=$$value SIM_DIR=$(VIEW_SELECT_DIR)/sim/value$$value > /dev/null || \
 	      { echo "view-select-values: $$run at view_select $$value did not pass"; exit 1; }; \
-	    $(call check_figures,$(VIEW_SELECT_DIR)/sim/value$$value/$$run.log) || exit 1; \
+	    $(call check_figures,$(VIEW_SELECT_DIR)/sim/value$$value/$$run.log,view-select-values) || exit 1; \
 	  done; \
 	done
 

@@ -549,6 +549,8 @@ def main():
         log("%s is spare flop %s" % (key, flop))
 
     # Decode each select value that a force needs
+    # A buffer beside the decode drives the long net to the lanes, which a
+    # NOR2x1 alone drove past the slew limit.
     decode_place = place_of(register_cells[selects[0]])
     inverted = {}
 
@@ -563,7 +565,7 @@ def main():
             continue
         # NOR2 of the outputs that must be 0: QN of a bit that is 1, Q of a bit that is 0
         terms = [select_outputs[selects[bit]] if (select >> bit) & 1 else inverse(selects[bit]) for bit in range(SELECT_WIDTH)]
-        decoded[select] = gate("NOR2", terms, decode_place, "decode")
+        decoded[select] = gate("BUF", [gate("NOR2", terms, decode_place, "decode")], decode_place, "decode")
 
     # Buffer each decoded select once a lane
     def lane_of(key):

@@ -258,6 +258,17 @@ report_touched "after the change"
 set hold [worst_slack -min]
 set setup [worst_slack -max]
 
+# Check slew and load on the extracted wires
+# Sign-off's own extraction read the long select nets 26 ps slower than
+# this session, so the change is held to 280 ps against the library's
+# 320 ps. No net of the base comes near that.
+set_max_transition 280 [current_design]
+report_check_types -max_slew -max_capacitance -violators > $results/eco_electrical.rpt
+set channel [open $results/eco_electrical.rpt]
+set limits [regexp -all {VIOLATED} [read $channel]]
+close $channel
+puts "eco: $limits pins over 280 ps of slew or over their load limit"
+
 write_layout final
 
 if {$violations > 0 || $antennas > 0} {
@@ -268,4 +279,7 @@ if {$added > 0 || $changed > 0 || $removed > 0} {
 }
 if {$hold < 0 || $setup < 0} {
   error "the ECO left negative slack: hold $hold, setup $setup"
+}
+if {$limits > 0} {
+  error "the ECO left $limits pins over their slew or load limit, see $results/eco_electrical.rpt"
 }
