@@ -527,6 +527,26 @@ does not touch the port registers.
 ``viu``, with the same names and checks. The power and drop rest on the
 macros' estimated power, as for ``viu``.
 
+Release 1.4: spare base and view select
+---------------------------------------
+
+Release 1.4 is ``viu_metal_eco``, the view select taken as a metal-only ECO
+onto ``viu_spare``, a base layout of the release 1.2 function with spare
+cells. Its ports, beat formats, clocks, modes, port budgets and scan ports
+are those of ``viu``, and its outline is that of release 1.2. The only
+difference at the interface is ``view_select`` in bits [42:41] of the
+configuration beat (interface description, section Configuration beats).
+Send 0 there, and clear those two bits if your host leaves reserved bits
+undefined, to get the pixels of release 1.2.
+
+``make metal-signoff`` signs it off in ``build/metal_eco``, and ``make
+views`` writes its views into ``build/views_metal_eco`` with the same names
+and checks as those of ``viu``. Its 952 spare cells, 814 of them still
+unused, and their 112 tie cells stay in the netlist. An unused spare's
+inputs are tied low and its output is open. 26 clusters sit in the north
+fill strip and the macro channels and 30 in the south band, so a later
+metal-only change has spares within about 15 um of any logic cell.
+
 What was not checked
 --------------------
 

@@ -43,6 +43,11 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `lanes4_macro_hold`_ 4   ECO           +46.4 ps  0         +9.5 ps  n/a        0 (router) n/a
 `lanes4_macro_hold`_ 4   sign-off      +42.3 ps  0         +9.2 ps  0          0          23,116 um2 (58%)
 `release_1_3`_           sign-off      +42.3 ps  0         +9.2 ps  0          0          23,116 um2 (58%)
+`spare_base`_ placed     placement     +79.1 ps  0         n/a      not routed not run    21,204 um2 (57%)
+`spare_base`_ late 35    sign-off      +27.5 ps  0         +8.6 ps  0          0          21,512 um2 (58%)
+`spare_base`_ adopted    sign-off      +20.2 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
+`metal_eco`_ 1           sign-off      +20.9 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
+`metal_eco`_ 2           sign-off      +21.0 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -62,6 +67,8 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_2: release_1_2.rst
 .. _lanes4_macro_hold: lanes4_macro_hold.rst
 .. _release_1_3: release_1_3.rst
+.. _spare_base: spare_base.rst
+.. _metal_eco: metal_eco.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -100,6 +107,13 @@ and the run after the fix (4). Its pictures are ``lanes4_place.png``,
 ``lanes4_congestion.png`` and ``lanes4_final.png``. ``release_1_3`` is the
 release run of all three configurations from a clean checkout, with both
 sets of views; its row is the derivative's.
+``spare_base`` records the spare-cell base of release 1.4: its placement
+with the spares (ideal clocks), the sign-off run of the late-write-data
+layout that failed on the skew of a chain that was late from end to end,
+and the run of the adopted layout. ``metal_eco`` records the view select's
+metal-only ECO on that base: its first sign-off run, which failed on the
+slew of the select decode's long nets (1), and the run after the fix (2).
+``spare_clusters.png`` is drawn by ``make metal-picture``.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 

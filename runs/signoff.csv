@@ -50,3 +50,37 @@ viu_lanes4,setup_slack_ns,0.042349
 viu_lanes4,synth_cells,69326
 viu_lanes4,timed_endpoints,52144
 viu_lanes4,wire_length_um,506111
+viu_metal_eco,bench_latency_cycles,14
+viu_metal_eco,bench_pixels_per_lane_cycle,0.9567
+viu_metal_eco,bench_workload_end_ns,4656.5
+viu_metal_eco,bench_workload_start_ns,376.5
+viu_metal_eco,cell_area_um2,10264.6
+viu_metal_eco,core_area_um2,36954.5
+viu_metal_eco,die_area_um2,37807.1
+viu_metal_eco,excepted_endpoints,8744
+viu_metal_eco,exceptions,11
+viu_metal_eco,hold_slack_ns,0.007948
+viu_metal_eco,max_delays_ns,1
+viu_metal_eco,period_ns,1
+viu_metal_eco,power_mw,91.3302
+viu_metal_eco,setup_slack_ns,0.02096
+viu_metal_eco,synth_cells,57626
+viu_metal_eco,timed_endpoints,47578
+viu_metal_eco,wire_length_um,430553
+viu_spare,bench_latency_cycles,14
+viu_spare,bench_pixels_per_lane_cycle,0.9567
+viu_spare,bench_workload_end_ns,4656.5
+viu_spare,bench_workload_start_ns,376.5
+viu_spare,cell_area_um2,10264.6
+viu_spare,core_area_um2,36954.5
+viu_spare,die_area_um2,37807.1
+viu_spare,excepted_endpoints,8744
+viu_spare,exceptions,11
+viu_spare,hold_slack_ns,0.007948
+viu_spare,max_delays_ns,1
+viu_spare,period_ns,1
+viu_spare,power_mw,91.2724
+viu_spare,setup_slack_ns,0.020222
+viu_spare,synth_cells,57598
+viu_spare,timed_endpoints,47570
+viu_spare,wire_length_um,424375
