@@ -232,18 +232,34 @@ ci-lanes:
 	$(MAKE) --no-print-directory sim-all LANES=3
 	$(MAKE) --no-print-directory sim-all LANES=4
 
-# Prove the blend quotient mutant harmless
-# The proof fails when either engine leaves it undecided.
+# Prove the blend quotient mutant and mutant 22 of the four-lane draw harmless
+# Each proof fails when an engine leaves it undecided. The abort marker proof
+# runs in a folder of its own, because both proofs derive a copy of the group
+# pipeline.
 FORMAL_DIR = build/formal
 
-.PHONY: formal
+.PHONY: formal formal-selftest
 
 formal:
 	@mkdir -p $(FORMAL_DIR)
 	python3 tests/formal/blend_quotient.py $(FORMAL_DIR)
+	python3 tests/formal/abort_marker.py $(FORMAL_DIR)/abort_marker
+
+# Show that the abort marker proof fails on a mutant that closes every beat
+formal-selftest:
+	@mkdir -p $(FORMAL_DIR)
+	@if python3 tests/formal/abort_marker.py $(FORMAL_DIR)/close_all --mutant close-all --timeout 900 \
+	    > $(FORMAL_DIR)/close_all.log 2>&1; then \
+	  echo "formal-selftest: the proof passed a mutant that closes every beat"; exit 1; \
+	elif grep -q "Assert failed" $(FORMAL_DIR)/close_all.log; then \
+	  echo "formal-selftest: the proof failed on a mutant that closes every beat, as it must"; \
+	  grep -m 2 "Assert failed" $(FORMAL_DIR)/close_all.log; \
+	else \
+	  tail -n 20 $(FORMAL_DIR)/close_all.log; echo "formal-selftest: the proof failed for another reason"; exit 1; \
+	fi
 
 # Run everything that CI checks
-ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal lanes4-ci \
+ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal formal-selftest lanes4-ci \
 	spare-ci view-select-ci
 
 # Run the whole sign-off on the routed design
@@ -1008,13 +1024,54 @@ lanes4-narrow-selftest: $(ECO_TREE)/rtl/files.f
 	  tail -n 20 $(LANES4_DIR)/sim/selftest.log; echo "lanes4-narrow-selftest: the run failed for another reason"; exit 1; \
 	fi
 
+# Narrow run at the knee on several seeds
+# The bench takes its seed from +seed, which changes the flow, the image
+# texture and the phase of fill_clk. The simulator's own seed does not reach
+# it, so SIM_SEED alone repeats the same run. Every run is listed, and the
+# target fails if any of them falls under the stated rate.
+LANES4_KNEE_WIDTH = 80
+LANES4_NARROW_SEEDS = 1 2 3 4 5
+LANES4_SEEDS_DIR ?= $(LANES4_DIR)/sim/seeds
+LANES4_SEEDS_PLUSARGS ?=
+
+.PHONY: lanes4-narrow-seeds lanes4-narrow-seeds-selftest
+
+lanes4-narrow-seeds: $(ECO_TREE)/rtl/files.f
+	@failed=""; lowest=""; \
+	for seed in $(LANES4_NARROW_SEEDS); do \
+	  folder=$(LANES4_SEEDS_DIR)/width$(LANES4_KNEE_WIDTH)_seed$$seed; \
+	  $(LANES4_MAKE) sim-narrow SIM_PLUSARGS="+width=$(LANES4_KNEE_WIDTH) +seed=$$seed $(LANES4_SEEDS_PLUSARGS)" \
+	    SIM_SEED=$$seed SIM_DIR=$$folder > /dev/null || failed="$$failed $$seed"; \
+	  rate=$$(awk '/^FIGURE narrow_pixels_per_lane_cycle/ {print $$3}' $$folder/narrow.log); \
+	  echo "lanes4-narrow-seeds: W $(LANES4_KNEE_WIDTH) seed $$seed: $${rate:-no figure} pixels per lane and cycle"; \
+	  if [ -n "$$rate" ] && { [ -z "$$lowest" ] || awk -v a=$$rate -v b=$$lowest 'BEGIN {exit !(a < b)}'; }; then \
+	    lowest=$$rate; lowest_seed=$$seed; \
+	  fi; \
+	done; \
+	echo "lanes4-narrow-seeds: lowest $${lowest:-none} at seed $${lowest_seed:-none}"; \
+	if [ -n "$$failed" ]; then echo "lanes4-narrow-seeds: failed at seed$$failed"; exit 1; fi
+
+# Show that the seed runs fail when held to 0.85
+lanes4-narrow-seeds-selftest: $(ECO_TREE)/rtl/files.f
+	@mkdir -p $(LANES4_SEEDS_DIR)
+	@if $(MAKE) --no-print-directory lanes4-narrow-seeds LANES4_SEEDS_PLUSARGS=+rate_floor=0.85 \
+	    LANES4_SEEDS_DIR=$(LANES4_SEEDS_DIR)/selftest > $(LANES4_SEEDS_DIR)/selftest.log 2>&1; then \
+	  echo "lanes4-narrow-seeds-selftest: the runs passed a rate of 0.85"; exit 1; \
+	elif grep -q "failed at seed" $(LANES4_SEEDS_DIR)/selftest.log; then \
+	  echo "lanes4-narrow-seeds-selftest: the runs failed on a rate of 0.85 as they must:"; \
+	  grep "failed at seed" $(LANES4_SEEDS_DIR)/selftest.log; \
+	else \
+	  tail -n 20 $(LANES4_SEEDS_DIR)/selftest.log; echo "lanes4-narrow-seeds-selftest: the runs failed for another reason"; exit 1; \
+	fi
+
 # Run what CI needs of the derivative
 lanes4-ci: $(ECO_TREE)/rtl/files.f
 	$(LANES4_MAKE) ci-flow
 	$(LANES4_MAKE) ci-equivalence
 	$(LANES4_MAKE) ci-early
 	$(LANES4_MAKE) ci-bench
-	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest eco-narrow
+	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest lanes4-narrow-seeds \
+	  lanes4-narrow-seeds-selftest eco-narrow
 
 # Sign off the derivative and run the project checks on it
 lanes4-signoff: $(ECO_TREE)/rtl/files.f
@@ -1027,6 +1084,7 @@ lanes4-signoff: $(ECO_TREE)/rtl/files.f
 	$(LANES4_MAKE) scan-sim NETLIST_DEF=$(LANES4_FLOW)/final.def || failed="$$failed lanes4-scan-sim"; \
 	$(LANES4_MAKE) reset-sim NETLIST_DEF=$(LANES4_FLOW)/final.def || failed="$$failed lanes4-reset-sim"; \
 	$(MAKE) --no-print-directory lanes4-narrow || failed="$$failed lanes4-narrow"; \
+	$(MAKE) --no-print-directory lanes4-narrow-seeds || failed="$$failed lanes4-narrow-seeds"; \
 	if [ -n "$$failed" ]; then echo "lanes4-signoff: failed:$$failed"; exit 1; fi; \
 	echo "lanes4-signoff: every step passed"
 

@@ -177,6 +177,27 @@ and the release run is that of release 1.1.
      - The script holds every Gray bus to the shorter period, 1.0 ns, which
        is the crossing bound of the constraints (R9).
      - Gray spread in ``make measure`` on both release layouts
+   * - V4
+     - Mutant 22 of the four-lane general draw survived on an argument and
+       runs, not a proof.
+     - medium
+     - A proof of the flow ingress, group pipeline and output stage at four
+       lanes, unmutated against mutated, shows equal output beats, cycle by
+       cycle, with the datapath, banks and arbiter abstracted. One path stays
+       outside it: after an abort of 8 to 10 cycles the mutant can let the
+       fill start up to 4 cycles earlier, which moves timing only, by an
+       argument in the verification notes.
+     - ``make formal`` (both engines pass) and ``make formal-selftest`` (a
+       mutant that sets every close flag fails), both in CI
+   * - V5
+     - The four-lane rate at 80 columns, 0.820, rested on one seed with
+       2.5% margin.
+     - low
+     - The narrow run at 80 columns ran on ten seeds of the bench: 0.8197 to
+       0.8609, the lowest at seed 1. No run fell under 0.8. The lowest figure
+       stands in the specification's note.
+     - ``make lanes4-narrow-seeds`` (seeds 1 to 5) in CI and in ``make
+       signoff``, with its self-test at 0.85
 
    * - D1
      - A window row takes 20 core cycles to fill, and four lanes finish a
@@ -218,8 +239,9 @@ and the release run is that of release 1.1.
        bench with coverage and mutants.
      - ``make lanes4-ci`` in ``make ci``; CI time in the README
 
-Rows V1 to V3 are the findings of the review of release 1.1, and rows D1 to
-D4 those of the review of the four-lane derivative's plan.
+Rows V1 to V3 are the findings of the review of release 1.1, rows V4 and V5
+those of the review of release 1.3, and rows D1 to D4 those of the review of
+the four-lane derivative's plan.
 
 The plan of release 1.4, the spare-cell base and the view select, had a
 review of its own. Its findings reuse the ids S1 to S3 and are listed apart:

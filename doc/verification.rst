@@ -418,9 +418,13 @@ list, and the counts are for ``LANES`` = 3 unless stated.
        the runs the register differed in up to 6,450 cycles of a run
        (``edges``), never while R held a valid group, and every run passed.
 
-Run ``python3 tests/formal/blend_quotient.py BUILD_DIR`` to repeat the proof.
-It derives its copies of the group pipeline and the blend from the RTL and
-stops if the lines that it changes have moved.
+Run ``python3 tests/formal/blend_quotient.py BUILD_DIR`` to repeat the proof
+for mutant 102, and ``python3 tests/formal/abort_marker.py BUILD_DIR`` for
+mutant 22 of the four-lane draw, or ``make formal`` for both. Each script
+derives its copies from the RTL and stops if the lines that it changes have
+moved. The second takes the RTL of release 1.2 and checks that line 407 of
+the flow ingress still holds the load of the close flag that the mutation
+report names.
 
 The four-lane derivative's sign-off run draws its mutants from the RTL as
 Yosys reads it at ``LANES`` = 4, so its numbers differ from those above. It
@@ -432,18 +436,91 @@ caught 27 of 30 of the general draw (90%) and 18 of 20 of the control draw
   image's bank for even rows and even words.
 * 100 of its control draw is the stale slot of 97 above, in lane 2.
 
-The fifth, 22 of the general draw, keeps the close flag of the abort marker
-at 0, so the marker passes as a group without lanes and closes no output
-beat, and an abort that comes while the marker waits in G drops it. With
-``LANES`` = 4 a group takes the pixels of one flow beat, or the rest of a
-row, and a row always starts a new beat, so no output beat is ever open
-between groups and the marker has nothing to close. Dropping the marker can
-only let a held configuration apply a cycle earlier, for which the
-specification sets no bound. In the twelve runs of the derivative's bench
-the mutant changed no figure and no cycle count, and the ``reset_fill``
-run's 42 aborted strips closed no beat early, as without it. This is an
-argument and a run, not a proof. With ``LANES`` = 3 the marker does close
-partial beats (11 of 41 aborted strips in the same run).
+The fifth, 22 of the general draw, is listed in the mutation report as
+``viu_flow_ingress.v:407: ingress.group_close stuck at 0 in 'if (group_free)
+begin', in the logic of ingress.group_close``. The value that the close flag
+of G keeps while G is not loaded is 0, so the flag clears one cycle after G
+is loaded unless G issues in that cycle. Only the abort marker sets the
+flag. A marker that waits in G while stage A stalls therefore loses it, and
+if the core still sees the abort, G drops the marker, since an abort drops
+every group in G without the flag. A marker that issues without the flag
+closes no output beat. With ``LANES`` = 4 a group takes the pixels of one
+flow beat or the rest of a row, and a row always starts a new beat, so no
+output beat is open when a marker arrives and it has nothing to close.
+
+``tests/formal/abort_marker.py`` proves this. It applies the release 1.2
+RTL patch to a copy of the RTL, derives from it an unmutated and a mutated
+copy of the flow ingress and places each with its own group pipeline and
+output stage. Both copies share every input but the lane results of slots
+without pixels, and start from zeros with the core reset asserted in the
+first cycle. Both k-induction (smtbmc with Yices,
+depth 16) and PDR (ABC) prove that in every cycle after that:
+
+* ``out_tvalid`` is the same in both, and in every cycle with a beat,
+  ``out_tdata``, ``out_tuser`` and ``out_tlast`` are too. The two output
+  streams are therefore the same beat for beat and cycle for cycle.
+* Every signal that the rest of the block reads from these parts is the
+  same, except ``busy`` of the group pipeline. These are ``flow_tready``,
+  the strip apply and its configuration beat, the oldest row, the waiting
+  beat and the row it needs, the output credits, the lanes that request
+  banks, the row being read and the forming flag. Every group with pixels
+  issues in the same cycle, with the same mask, flags, row, flows, columns
+  and sums.
+* ``busy`` of the mutant is never high when that of the unmutated copy is
+  low.
+* Neither copy holds a partial output beat.
+
+A cover run reaches the three cases that the mutant changes: a marker
+issued without its close flag (step 12), a marker dropped (step 13), and a
+cycle in which the abort has ended and ``busy`` differs (step 17).
+
+These parts were abstracted, each by a model that allows at least every
+behaviour of the real block:
+
+=============================== ================================================================
+part                            model in the proof
+=============================== ================================================================
+datapath and tile banks         Lane results at T+3 are inputs, shared where the unmutated
+                                copy's slot holds pixels and free for the mutant elsewhere.
+                                Groups with pixels carry the same fields in both copies, so
+                                their results are the same. The output stage reads no result
+                                of a lane without pixels.
+bank arbiter                    ``advance`` is an input. It may be low only while stage A
+                                holds a group with pixels, and for at most 3 cycles in a row,
+                                since a group of 4 lanes takes at most 4 read rounds. Cycles
+                                in which a forced write may block a bank do not count, and a
+                                forced write needs a beat that waited two cycles before.
+window                          ``resident`` is a shared input with any value.
+strip configuration             The configuration registers of the RTL, loaded from the
+                                unmutated copy. Its apply and beat are proved equal.
+flow beats                      ``W`` of 1 to 8 columns and ``H`` of 1 to 4 rows, two free bits
+                                of each lane's flow, and the column offset and sums at
+                                0. The parts branch on none of the other bits.
+lane results                    Two bits of luma and one of each chroma a lane.
+``fill_rst_n``                  The abort is held for at least 8 cycles, since the
+                                specification holds ``fill_rst_n`` low for 10 ns (section
+                                Resets) and the synchronizer may lose a cycle at each end.
+clock gates                     Registers with a load enable.
+=============================== ================================================================
+
+The proof leaves one path open. ``busy`` of the group pipeline goes to the
+window, which holds the fill back after an abort until the pipeline is
+empty. When an abort of 8 cycles starts while stage A has read rounds left,
+the unmutated copy's marker trails the last group out of the pipeline, and
+the mutant, which dropped it, lets the fill start up to 4 cycles earlier. By
+then every group with pixels has left stage A, and the first bank write
+comes at least two cycles after the taps took their last words, so no pixel
+changes. Such an abort can move the output of the next strip earlier by a
+few cycles. A later abort can then cut that strip at another pixel, as any
+change of timing can, and the specification does not fix that point. In
+the bench's runs, whose resets last 10 ns and longer, the mutant changed no
+cycle count.
+
+The proof fails when an engine leaves it undecided. ``make formal`` runs it
+after the proof for mutant 102, in 5 minutes with three processes. ``make
+formal-selftest`` runs it on a mutant that sets the close flag of every
+group and must fail, which it does at step 7, where G holds a group with
+pixels and the close flag.
 
 The derivative's mutants were applied to the sign-off command's own compiled
 bench (``+signoff_mutant=N``), and 96 and 100 changed only cycle counts (by
@@ -555,8 +632,34 @@ through make only, in CI and in ``make signoff``, and on the RTL alone.
 3         48    0.7541   0.64      22, 1,903, 329, 0, 549
 ========= ===== ======== ========= ======================================================
 
-The margin at ``W`` = 80 and four lanes is 2.5%, and the run has one seed,
-so that row of the specification rests on one measurement at its edge.
+The row of 80 columns at four lanes lies at the knee, where the stated rate
+is 0.8 and the fill's bound is 1. ``make lanes4-narrow-seeds`` runs it at
+seeds 1 to 5 and fails if any run falls under 0.8. The bench takes its seed
+from ``+seed``, which changes the flow, the image texture and the phase of
+``fill_clk``. The simulator's own seed does not reach the bench, so
+``SIM_SEED`` alone repeats the run of seed 1. Seeds 6 to 10 were run once
+by hand. Every run passed:
+
+====== ======== =====================================
+seed   rate     stall cycles: conflict, forced write,
+                residency, credit, other
+====== ======== =====================================
+1      0.8197   42, 1,898, 266, 0, 153
+2      0.8609   66, 1,761, 161, 0, 146
+3      0.8424   44, 1,832, 214, 0, 142
+4      0.8578   167, 1,685, 79, 0, 236
+5      0.8369   66, 1,826, 196, 0, 175
+6      0.8499   74, 1,787, 167, 0, 169
+7      0.8484   22, 1,836, 211, 0, 129
+8      0.8575   66, 1,768, 141, 0, 175
+9      0.8578   143, 1,710, 110, 0, 205
+10     0.8369   102, 1,806, 180, 0, 191
+====== ======== =====================================
+
+The lowest rate is that of seed 1, 0.8197, 2.5% over the stated rate, and
+seed 1 also has the most residency stalls. The ten seeds average 0.846.
+``make lanes4-narrow-seeds-selftest`` holds the five runs to 0.85, and
+seeds 1, 3 and 5 then fail.
 
 What is not covered
 -------------------
