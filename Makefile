@@ -1268,8 +1268,12 @@ METAL_MAKE = $(MAKE) --no-print-directory LANES=3 SPARES=1 RTL_LIST=$(VIEW_SELEC
 metal-synth: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(METAL_MAKE) synth
 
+# The synthesis call below makes this file itself, so the rule stands only
+# outside that call.
+ifneq ($(SYNTH_DIR),$(METAL_SYNTH_DIR))
 $(METAL_SYNTH_DIR)/viu.v: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(METAL_MAKE) synth
+endif
 
 # Derive the patch from the base's netlist
 $(METAL_DIR)/base.v: $(SPARE_FLOW)/final.odb flow/write_netlist.tcl
