@@ -230,7 +230,7 @@ AOI22x1      0            0              1           56
 OAI22x1      0            0              1           56
 XOR2x1       0            0              1           56
 BUFx2        0            0              1           56
-BUFx4f       6            12             1           56
+BUFx4f       8            16             1           56
 SDFHx1       2            4              2           112
 TIELOx1                                  2           112
 ============ ============ ============== =========== ==========

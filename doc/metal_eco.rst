@@ -58,8 +58,9 @@ of the spare clusters:
 
 * a next value forced to 0 by a select becomes ``NOR2(INV(D), select)``,
   and one forced to 1 becomes ``NAND2(INV(D), INV(select))``,
-* each select value is decoded once, by a NOR2 of the register outputs, and
-  buffered once a lane,
+* each select value is decoded once, by a NOR2 of the register outputs,
+  driven to the lanes by a buffer beside the decode and buffered again once
+  a lane,
 * the copied head select of bits 41 and 42 becomes NOR2 and NAND2 chains.
 
 Each gate takes the nearest free spare of its kind to the register that it
@@ -82,7 +83,10 @@ How the patch is wired and routed
    routed globally and in detail again. No cell is added, removed, resized
    or moved, and the fill stays.
 5. The result is extracted and reported again. The stage fails on a router
-   or antenna violation, on any changed cell or on negative slack.
+   or antenna violation, on any changed cell, on negative slack, or on a pin
+   over 280 ps of slew or over its load limit. The slew guard lies 40 ps
+   under the library's limit, because sign-off's extraction read the long
+   select nets 26 ps slower than the stage's own.
 
 No timing repair was needed: setup and hold at the stage's own estimate
 equal the base's, so no spare buffer or inverter went to repair.

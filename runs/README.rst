@@ -48,6 +48,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `spare_base`_ adopted    sign-off      +20.2 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
 `metal_eco`_ 1           sign-off      +20.9 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
 `metal_eco`_ 2           sign-off      +21.0 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
+`release_1_4`_           sign-off      +21.0 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -69,6 +70,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_3: release_1_3.rst
 .. _spare_base: spare_base.rst
 .. _metal_eco: metal_eco.rst
+.. _release_1_4: release_1_4.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -113,7 +115,9 @@ layout that failed on the skew of a chain that was late from end to end,
 and the run of the adopted layout. ``metal_eco`` records the view select's
 metal-only ECO on that base: its first sign-off run, which failed on the
 slew of the select decode's long nets (1), and the run after the fix (2).
-``spare_clusters.png`` is drawn by ``make metal-picture``.
+``spare_clusters.png`` is drawn by ``make metal-picture``. ``release_1_4``
+is the release run of all five configurations, with the three sets of
+views; its row is the ECO's.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 
