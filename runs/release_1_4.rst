@@ -106,6 +106,6 @@ CI
 --
 
 ``make ci`` passed on a clean clone of commit 7aa9be8 in 36 minutes, while
-the first step above shared the machine. The commits after it change the
-synthesis rule of the doubly patched RTL, which CI does not reach, and
-documents and records.
+the first step above shared the machine, and on a clean clone of commit
+0f332d3, which holds every change of the release, in 34 minutes with
+nothing else running. The commits after 0f332d3 change the README alone.
