@@ -108,5 +108,5 @@ CI
 ``make ci`` passed on a clean clone of commit 7aa9be8 in 36 minutes, while
 the first step above shared the machine, and on a clean clone of commit
 0f332d3, which holds every change of the release, in 34 minutes with
-nothing else running. The commits after 0f332d3 change the README and this
-record alone.
+nothing else running. The commits after 0f332d3 change the README, this
+record and one paragraph of the floorplan document alone.
