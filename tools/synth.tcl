@@ -61,6 +61,13 @@ foreach folder [lsort -unique [concat $includes [lmap file $sources {file dirnam
 read_rtl {*}$read_options {*}$sources
 puts "synth.tcl: $setting(top) with LANES=$setting(lanes), [llength $sources] files, $setting(vt)"
 
+# Set the layout figures that a speed grade changes
+# The share of the period to aim at and the price of leaky thresholds
+# decide where SLVT cells go.
+if {[info exists setting(figures)]} {
+    set_layout_estimate -figures $setting(figures)
+}
+
 # Keep registers as written
 # Sign-off pairs the netlist's registers with the RTL's, so none may be
 # merged, dropped as constant or stored inverted.
@@ -69,7 +76,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the functional constraints
-read_sdc -read_dir $setting(helper) $setting(sdc)
+# A speed grade's constraints read the block's from the folder above.
+set sdc_root [file normalize [file join [file dirname $setting(sdc)] ..]]
+read_sdc -read_dir $setting(helper) -read_dir $sdc_root $setting(sdc)
 
 # Time the ports from the registers' clock edge
 # Port budgets count from the mean clock arrival at the registers. A zero

@@ -30,8 +30,10 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/viu.v
 SYNTH_SDC = constraints/viu_func.sdc
 SYNTH_THREADS ?= 4
+SYNTH_FIGURES ?=
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.vh) constraints/viu_common.sdc $(SYNTH_SDC) \
-	tools/synth.tcl flow/kit_setup.sh
+	$(filter-out $(SYNTH_SDC),constraints/viu_func.sdc) tools/synth.tcl flow/kit_setup.sh
+SYNTH_OPTIONS = $(if $(SYNTH_FIGURES),figures "$(SYNTH_FIGURES)")
 
 .PHONY: synth synth-count equivalence tools-inputs
 
@@ -40,7 +42,7 @@ SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(wildcard rtl/*.vh) constraints/viu_com
 # every file as it was does not start synthesis again.
 $(SYNTH_DIR)/inputs.sha256: tools-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "lanes $(LANES) vt $(SYNTH_VT)"; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) && echo "lanes $(LANES) vt $(SYNTH_VT)$(if $(SYNTH_FIGURES), figures $(SYNTH_FIGURES))"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
 tools-inputs:
@@ -51,7 +53,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 | $(KIT)/config.mk
 	@rm -f $@
 	{ $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl top viu lanes $(LANES) files $(RTL_LIST) \
 		kit $(KIT) vt "$(SYNTH_VT)" sdc $(SYNTH_SDC) helper $(SIGNOFF_HOME) out $(SYNTH_DIR) \
-		threads $(SYNTH_THREADS) 2>&1; echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log
+		threads $(SYNTH_THREADS) $(SYNTH_OPTIONS) 2>&1; echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log
 	@exit $$(cat $(SYNTH_DIR)/synth.status)
 	@test -s $@
 
