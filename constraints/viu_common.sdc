@@ -40,7 +40,6 @@ set_load 3 [all_outputs]
 # clock. Their input delays only give the timer a start, and the bound
 # replaces the clock relation, so that every stage of a reset synchronizer
 # sees a release within the shorter period. They have no hold check.
-set crossing_bound 1000
 set resets [get_ports {rst_n fill_rst_n}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock fill_clk [get_ports fill_rst_n]

@@ -1,6 +1,12 @@
 # viu functional mode
 
-set clk_period 1000
+# Core clock and crossing bound
+# A speed grade sets both before it reads this file. The bound is the
+# shorter functional period in either mode.
+if {![info exists clk_period]} {
+  set clk_period 1000
+  set crossing_bound 1000
+}
 set fill_clk_period 1250
 set scan_enable 0
 source [file join [file dirname [info script]] viu_common.sdc]

@@ -1,6 +1,9 @@
 # viu scan shift mode
 
 set clk_period 10000
+if {![info exists crossing_bound]} {
+  set crossing_bound 1000
+}
 set fill_clk_period 10000
 set scan_enable 1
 source [file join [file dirname [info script]] viu_common.sdc]
