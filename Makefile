@@ -462,6 +462,8 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS = SS TT FF
 VIEWS_PORTS = $(VIEWS_RUN)/ports.txt
 VIEWS_MODEL_SDC = $(VIEWS_RUN)/model_sdc
+VIEWS_MODEL_FUNC = $(VIEWS_MODEL_SDC)/$(patsubst constraints/%,%,$(FUNC_SDC))
+SDC_DIR = $(patsubst %/,%,$(dir $(FUNC_SDC)))
 VIEWS_SESSION = FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/views.tcl
 VIEWS_INPUTS = $(VIEWS_RESULTS)/final.odb flow/views.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl
 VIEWS_SDC = $(addprefix $(VIEWS)/,viu_func.sdc viu_shift.sdc)
@@ -684,16 +686,19 @@ $(VIEWS_PORTS): $(VIEWS)/viu.v | $(VIEWS_RUN)
 	@$(call list_ports,$<,$@)
 
 # Copy the functional constraints without the port drivers
-$(VIEWS_MODEL_SDC)/viu_func.sdc: $(FUNC_SDC) constraints/viu_common.sdc
+# A speed grade's constraints read the block's from the folder above, so
+# the copy keeps that layout.
+$(VIEWS_MODEL_FUNC): $(FUNC_SDC) constraints/viu_func.sdc constraints/viu_common.sdc
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell ' constraints/viu_common.sdc > $(@D)/viu_common.sdc
+	grep -v '^ *set_driving_cell ' constraints/viu_common.sdc > $(VIEWS_MODEL_SDC)/viu_common.sdc
+	cp constraints/viu_func.sdc $(VIEWS_MODEL_SDC)/viu_func.sdc
 	cp $(FUNC_SDC) $@
-	@$(call check_model_sdc,$(@D))
+	@$(call check_model_sdc,$(VIEWS_MODEL_SDC))
 
 # Write one corner's parasitics and timing model
-$(VIEWS)/viu_%.spef $(VIEWS)/viu_%.lib: $(VIEWS_INPUTS) $(VIEWS_MODEL_SDC)/viu_func.sdc $(VIEWS)/viu.v $(VIEWS_PORTS) | $(VIEWS_RUN)
+$(VIEWS)/viu_%.spef $(VIEWS)/viu_%.lib: $(VIEWS_INPUTS) $(VIEWS_MODEL_FUNC) $(VIEWS)/viu.v $(VIEWS_PORTS) | $(VIEWS_RUN)
 	@echo "views: parasitics and timing model at $*"
-	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC)/viu_func.sdc $(VIEWS_SESSION) 2>&1 | tee $(VIEWS_RUN)/$*.log
+	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_FUNC) $(VIEWS_SESSION) 2>&1 | tee $(VIEWS_RUN)/$*.log
 	@$(call check_spef,$(VIEWS)/viu_$*.spef,$(VIEWS_PORTS),$(VIEWS)/viu.v)
 	@$(call check_liberty,$(VIEWS)/viu_$*.lib,$(VIEWS_PORTS),$(call corner_voltage,$*))
 
@@ -703,13 +708,13 @@ views_timing = VIEWS_CORNER=$(1) VIEWS_SDC=$(2) VIEWS_RECORD=$(3) FLOW_RESULTS=$
 	$(PNR) -exit flow/views_timing.tcl 2>&1 | tee $(basename $(3)).log
 
 # Time the project's constraints of a mode at SS and FF
-$(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt: constraints/viu_%.sdc $(SDC_FILES) \
+$(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt: $(SDC_DIR)/viu_%.sdc $(SDC_FILES) \
 		$(VIEWS_INPUTS) flow/views_timing.tcl $(VIEWS)/viu_SS.spef $(VIEWS)/viu_FF.spef
 	@mkdir -p $(@D)
 	@test -f "$(SIGNOFF_HOME)/sdc.tcl" || { echo "views: FAIL no sdc.tcl in SIGNOFF_HOME ($(SIGNOFF_HOME))"; exit 1; }
 	@echo "views: port timing of the project's mode $* at SS and FF"
 	for corner in SS FF; do \
-	  $(call views_timing,$$corner,constraints/viu_$*.sdc,$(VIEWS_SDC_RUN)/project_$*_$$corner.txt) || exit 1; \
+	  $(call views_timing,$$corner,$(SDC_DIR)/viu_$*.sdc,$(VIEWS_SDC_RUN)/project_$*_$$corner.txt) || exit 1; \
 	done
 
 # Write the hand-off constraints of a mode
@@ -717,7 +722,7 @@ $(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt: constraints
 # needs neither the port budget helper nor the common file.
 $(VIEWS)/viu_%.sdc: $(VIEWS_SDC_RUN)/project_%_SS.txt $(VIEWS_SDC_RUN)/project_%_FF.txt flow/views_sdc.tcl
 	@rm -f $(VIEWS)/viu_common.sdc
-	tclsh flow/views_sdc.tcl $* constraints/viu_$*.sdc $(word 1,$^) $(word 2,$^) $@
+	tclsh flow/views_sdc.tcl $* $(SDC_DIR)/viu_$*.sdc $(word 1,$^) $(word 2,$^) $@
 	@$(call check_sdc,$@)
 
 # $(call check_handoff,MODE,SDC,FOLDER) times SDC at SS and FF without the
@@ -1360,16 +1365,21 @@ metal-layers-selftest: $(SPARE_FLOW)/final.gds scripts/layer_diff.py
 
 # Run the workload and latency at every view select value
 # The figures are held to the specification as eco-scales holds them.
+# VIEW_SELECT_PLUSARGS and VIEW_SELECT_RUNS give a speed grade's period and
+# folder.
 VIEW_SELECT_VALUES = 1 2 3
+VIEW_SELECT_PLUSARGS ?=
+VIEW_SELECT_RUNS ?= $(VIEW_SELECT_DIR)/sim
 
 .PHONY: view-select-values view-select-ci
 
 view-select-values: $(VIEW_SELECT_TREE)/rtl/files.f
 	@for value in $(VIEW_SELECT_VALUES); do \
 	  for run in workload latency; do \
-	    $(VIEW_SELECT_SIM) sim-$$run SIM_PLUSARGS=+view_select=$$value SIM_DIR=$(VIEW_SELECT_DIR)/sim/value$$value > /dev/null || \
+	    $(VIEW_SELECT_SIM) sim-$$run SIM_PLUSARGS="+view_select=$$value $(VIEW_SELECT_PLUSARGS)" \
+	      SIM_DIR=$(VIEW_SELECT_RUNS)/value$$value > /dev/null || \
 	      { echo "view-select-values: $$run at view_select $$value did not pass"; exit 1; }; \
-	    $(call check_figures,$(VIEW_SELECT_DIR)/sim/value$$value/$$run.log,view-select-values) || exit 1; \
+	    $(call check_figures,$(VIEW_SELECT_RUNS)/value$$value/$$run.log,view-select-values) || exit 1; \
 	  done; \
 	done
 
@@ -1413,3 +1423,110 @@ metal-picture: $(METAL_DIR)/spares.png
 
 $(METAL_DIR)/spares.png: $(METAL_FLOW)/final.odb $(METAL_DIR)/patch.tcl scripts/spare_picture.py
 	python3 scripts/spare_picture.py $(METAL_FLOW)/final.def $(METAL_DIR)/patch.tcl $@ $(SPARE_PICTURE_LEFS)
+
+# Release 1.5 speed grade
+# The release 1.4 function, the doubly patched tree, at three lanes and a
+# 1.1 GHz core clock, with the spare clusters of the spare-cell base, in
+# folders of its own. Each target calls make again with the grade's
+# variables, as fast-TARGET.
+FAST_DIR = build/fast
+FAST_FLOW = $(FAST_DIR)/flow
+FAST_SETTINGS = flow/settings_fast.tcl
+FAST_SDC = constraints/fast/viu_func.sdc
+FAST_SIGNOFF_CONFIG = signoff/viu_fast.toml
+FAST_THREADS ?= 8
+FAST_NETSIM = $(FAST_DIR)/netsim
+FAST_VIEWS ?= build/views_fast
+FAST_SYNTH_FIGURES ?= leak_price 0.04 aim 0.9
+
+FAST_MAKE = $(MAKE) --no-print-directory LANES=3 SPARES=1 RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	SYNTH_DIR=$(FAST_DIR)/synth SYNTH_VT="LVT SLVT" SYNTH_FIGURES="$(FAST_SYNTH_FIGURES)" SYNTH_SDC=$(FAST_SDC) FUNC_SDC=$(FAST_SDC) \
+	FLOW_RESULTS=$(FAST_FLOW) FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_THREADS=$(FAST_THREADS) \
+	SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/fast NETSIM_DIR=$(FAST_NETSIM) \
+	VIEWS=$(FAST_VIEWS) VIEWS_RESULTS=$(FAST_FLOW) VIEWS_DERIVATIVES= \
+	HOLD_BUFFER_LIMIT=$(FAST_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(FAST_PLACED_CELL_LIMIT) \
+	SIM_MODELS="$(wildcard $(VIEW_SELECT_TREE)/model/*.v $(VIEW_SELECT_TREE)/model/*.sv)" \
+	SIM_TB="$(wildcard $(VIEW_SELECT_TREE)/tb/*.sv)"
+
+# Run any target of the block on the speed grade, as fast-TARGET
+fast-%: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(FAST_MAKE) $*
+
+# Own limits of the measurements, derived in the floorplan document from the
+# grade's first routed layout
+FAST_HOLD_BUFFER_LIMIT = 3500
+FAST_PLACED_CELL_LIMIT = 66000
+
+.PHONY: fast-signoff fast-ci fast-equivalence fast-narrow fast-view-select fast-group-slack
+
+# Prove the grade's final netlist equal to the doubly patched RTL
+$(FAST_DIR)/final.v: $(FAST_FLOW)/final.odb flow/write_netlist.tcl
+	NETLIST_DEF=$(FAST_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+fast-equivalence: $(FAST_DIR)/final.v $(VIEW_SELECT_TREE)/rtl/files.f
+	$(FAST_MAKE) -o $(FAST_DIR)/final.v equivalence EQUIV_RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	  EQUIV_STAGES=$(FAST_DIR)/synth/stages EQUIV_NETLIST=$(FAST_DIR)/final.v EQUIV_DIR=$(FAST_DIR)/equivalence
+
+# Bench runs at 1.1 GHz
+# The bench keeps fill_clk at 1.25 ns, so a row takes 22 core cycles and the
+# fill bounds the rate at W / (22 LANES). Each narrow run is held to 0.8 of
+# that bound and at most 0.8. The widths lie on both sides of the knee at
+# 66 columns.
+FAST_PERIOD = +period_ns=0.909
+FAST_NARROW_WIDTHS = 80 64 48
+
+fast-narrow: $(VIEW_SELECT_TREE)/rtl/files.f
+	@for width in $(FAST_NARROW_WIDTHS); do \
+	  floor=$$(awk -v width=$$width 'BEGIN {bound = width / (22 * 3); printf "%.4f", 0.8 * (bound < 1 ? bound : 1)}'); \
+	  $(VIEW_SELECT_SIM) LANES=3 sim-narrow SIM_PLUSARGS="+width=$$width +rate_floor=$$floor $(FAST_PERIOD)" \
+	    SIM_DIR=$(FAST_DIR)/sim/width$$width > /dev/null || \
+	    { tail -n 5 $(FAST_DIR)/sim/width$$width/narrow.log; echo "fast-narrow: the run at W $$width did not pass"; exit 1; }; \
+	  grep -E "^narrow|^FIGURE narrow" $(FAST_DIR)/sim/width$$width/narrow.log; \
+	done
+
+fast-view-select: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(VIEW_SELECT_SIM) LANES=3 sim-view_select SIM_PLUSARGS="$(FAST_PERIOD)" SIM_DIR=$(FAST_DIR)/sim/view_select
+	$(MAKE) --no-print-directory view-select-values VIEW_SELECT_PLUSARGS="$(FAST_PERIOD)" VIEW_SELECT_RUNS=$(FAST_DIR)/sim
+
+# Time each group of the placed grade at 1.0 and 1.1 GHz
+fast-group-slack: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(FAST_MAKE) place
+	@mkdir -p $(FAST_FLOW)/reports
+	for clock in 1000:constraints/viu_func.sdc 909:$(FAST_SDC); do \
+	  FLOW_RESULTS=$(FAST_FLOW) FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_THREADS=4 FUNC_SDC=$${clock#*:} MEASURE_STAGE=5_3_detail \
+	    $(PNR) -exit scripts/group_slack.tcl 2>&1 | tee $(FAST_FLOW)/reports/group_slack_$${clock%%:*}.log; \
+	  grep -q "^group_slack: done" $(FAST_FLOW)/reports/group_slack_$${clock%%:*}.log || exit 1; \
+	done
+
+# Run what CI needs of the grade
+# The flow runs through placement with the spares, and the floorplan check
+# with its spare checks, the early sign-off and the equivalence of the
+# placed netlist run on it.
+fast-ci: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(FAST_MAKE) ci-flow
+	$(FAST_MAKE) ci-equivalence
+	$(FAST_MAKE) ci-early
+
+# Sign off the grade and run the project checks on it
+fast-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
+	@failed=""; \
+	$(FAST_MAKE) finish || failed="$$failed fast-finish"; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(FAST_DIR)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(FAST_DIR)/signoff.log || failed="$$failed fast-sign-off"; \
+	$(FAST_MAKE) check-floorplan PLACED_DEF=$(FAST_FLOW)/final.def || failed="$$failed fast-check-floorplan"; \
+	$(FAST_MAKE) measure || failed="$$failed fast-measure"; \
+	$(FAST_MAKE) scan-sim NETLIST_DEF=$(FAST_FLOW)/final.def || failed="$$failed fast-scan-sim"; \
+	$(FAST_MAKE) reset-sim NETLIST_DEF=$(FAST_FLOW)/final.def || failed="$$failed fast-reset-sim"; \
+	$(MAKE) --no-print-directory fast-equivalence || failed="$$failed fast-equivalence"; \
+	$(MAKE) --no-print-directory fast-view-select || failed="$$failed fast-view-select"; \
+	$(MAKE) --no-print-directory fast-narrow || failed="$$failed fast-narrow"; \
+	if [ -n "$$failed" ]; then echo "fast-signoff: failed:$$failed"; exit 1; fi; \
+	echo "fast-signoff: every step passed"
+
+# Build and check the grade's hand-off views
+fast-views: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(FAST_MAKE) -o $(FAST_FLOW)/final.odb views
+
+fast-views-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(FAST_MAKE) -o $(FAST_FLOW)/final.odb views-selftest

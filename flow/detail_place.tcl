@@ -12,9 +12,15 @@ set_routing_layers -signal $signal_layers
 
 # Repair slew, load and setup on placement estimates
 # This also gives scan_en its buffer tree now that every scan flop hangs on it.
+# A grade that sets a placement margin keeps that slack in hand for the
+# tree and the wires to come.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+if {$place_setup_margin > 0} {
+  repair_timing -setup -setup_margin $place_setup_margin
+} else {
+  repair_timing -setup
+}
 
 # Legalize the cells
 detailed_placement

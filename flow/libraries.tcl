@@ -9,8 +9,10 @@ proc read_libraries {tag {corner ""}} {
     set options [list -corner $corner]
   }
   set liberty_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach group $::cell_groups {
-    read_liberty {*}$options [glob $liberty_dir/asap7sc7p5t_${group}_${::cell_vt}_${tag}_nldm_*]
+  foreach vt $::cell_vt {
+    foreach group $::cell_groups {
+      read_liberty {*}$options [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]
+    }
   }
   read_liberty {*}$options [glob $liberty_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*]
   read_liberty {*}$options $liberty_dir/fakeram_256x128.lib

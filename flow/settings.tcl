@@ -37,6 +37,7 @@ set cell_vt LVT
 
 # Placement
 set place_density 0.65
+set place_setup_margin 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # Scan
