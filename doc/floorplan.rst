@@ -285,6 +285,48 @@ misses. The limits above therefore come from the adopted layout.
 ``make spare-measure`` applies both. The final base measures 3,899 and
 66,226, one hold buffer under its limit.
 
+Speed grade at 1.1 GHz
+----------------------
+
+The 1.1 GHz grade (``viu_fast``) is the release 1.4 function at ``LANES`` =
+3, synthesized for the 0.909 ns core clock with SLVT cells allowed, and laid
+out on the same scheme: macros under the north fill strip, four channels,
+the lanes in the south band, pins on their edges, and the spare clusters of
+the spare-cell base by the same stage and checks. Its outline comes from
+its own netlist by the rule above.
+
+============================== =================
+quantity                       1.1 GHz grade
+============================== =================
+synthesized cell area          8,653 um2
+core width x height            235.98 x 156.60
+die width x height             238.14 x 158.76
+die area                       37,807 um2
+starting utilization           53.8%
+macro channel                  21.55 um
+============================== =================
+
+The die is the same as the spare-cell base's, within the grade's ceiling
+of 39,500 um2.
+
+Limits of the grade's measurements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's limits are derived by the four-lane derivative's rule from its
+first routed layout (commit 4d502b5, final DEF
+SHA-256 ``85b4b3899fbc1ec1...``), which measured 3,070 hold buffers and
+65,128 placed cells:
+
+* hold buffers: the groups whose cause the grade keeps, 2,049 behind input
+  ports (the minimum input delay of 0) and 624 on scan links between
+  leaves, plus release 1.1's allowance of 738 for the rest, 3,411, rounded
+  up to 3,500,
+* placed cells: 65,128 less 3,070 hold buffers plus 3,500, 65,558, rounded
+  up to 66,000.
+
+These limits were written before any closure run and stay as they are. A
+later layout of the grade that misses them is a listed miss.
+
 Building and checking
 ---------------------
 
