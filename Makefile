@@ -1386,7 +1386,42 @@ view-select-values: $(VIEW_SELECT_TREE)/rtl/files.f
 # Run what CI needs of the view select in the simulator
 view-select-ci: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(VIEW_SELECT_SIM) sim-view_select SIM_DIR=$(VIEW_SELECT_DIR)/sim/ci
-	$(MAKE) --no-print-directory view-select-values
+	$(VIEW_SELECT_SIM) sim-apply_drained SIM_DIR=$(VIEW_SELECT_DIR)/sim/ci
+	$(MAKE) --no-print-directory view-select-values view-select-drain-selftest
+
+# Show that the apply_drained run fails on a configuration applied too early
+# Each mutant of the apply condition goes onto a copy of the doubly patched
+# tree in a folder of its own, and the run must fail on it with its own
+# message. Dropping beats == 0 is no mutant here, because the apply_drained
+# proof shows that the term never changes the condition.
+VIEW_SELECT_DRAIN_MUTANTS = no_group_drained
+VIEW_SELECT_DRAIN_DIR = $(VIEW_SELECT_DIR)/drain_selftest
+
+# A simulator that stops at its first error prints only the wrong last row
+VIEW_SELECT_DRAIN_MESSAGE = row 2 beat 0 at view_select [0-3]: expected|came out wrong while the next configuration beat was held
+
+.PHONY: view-select-drain-selftest
+
+view-select-drain-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
+	@for mutant in $(VIEW_SELECT_DRAIN_MUTANTS); do \
+	  folder=$(VIEW_SELECT_DRAIN_DIR)/$$mutant; \
+	  echo "view-select-drain-selftest: apply_drained on $$mutant"; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(VIEW_SELECT_TREE)/rtl $(VIEW_SELECT_TREE)/model $(VIEW_SELECT_TREE)/tb $$folder/ || exit 1; \
+	  patch -d $$folder -p1 --forward --no-backup-if-mismatch --quiet < eco/view_select/mutants/$$mutant.patch || \
+	    { echo "view-select-drain-selftest: $$mutant does not apply to the tree"; exit 1; }; \
+	  sed -e "s@^+incdir+rtl@+incdir+$$folder/rtl@" -e "s@^rtl/@$$folder/rtl/@" rtl/files.f > $$folder/rtl/files.f; \
+	  if $(MAKE) --no-print-directory sim-apply_drained RTL_LIST=$$folder/rtl/files.f \
+	      SIM_MODELS="$$(echo $$folder/model/*.v $$folder/model/*.sv)" SIM_TB="$$(echo $$folder/tb/*.sv)" \
+	      SIM_DIR=$$folder/sim > $$folder/sim.log 2>&1; then \
+	    echo "view-select-drain-selftest: the run passed $$mutant"; exit 1; \
+	  elif grep -qE "$(VIEW_SELECT_DRAIN_MESSAGE)" $$folder/sim/apply_drained.log; then \
+	    echo "view-select-drain-selftest: the run failed on $$mutant as it must:"; \
+	    grep "^ERROR at cycle" $$folder/sim/apply_drained.log; \
+	  else \
+	    tail -n 20 $$folder/sim.log; echo "view-select-drain-selftest: the run failed on $$mutant for another reason"; exit 1; \
+	  fi; \
+	done
+	@echo "view-select-drain-selftest: the run failed on every mutant"
 
 # Sign off the ECO layout and run the project checks on it
 # The floorplan check reads the ECO's final DEF as a placed design with the
@@ -1487,6 +1522,7 @@ fast-narrow: $(VIEW_SELECT_TREE)/rtl/files.f
 
 fast-view-select: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(VIEW_SELECT_SIM) LANES=3 sim-view_select SIM_PLUSARGS="$(FAST_PERIOD)" SIM_DIR=$(FAST_DIR)/sim/view_select
+	$(VIEW_SELECT_SIM) LANES=3 sim-apply_drained SIM_PLUSARGS="$(FAST_PERIOD)" SIM_DIR=$(FAST_DIR)/sim/view_select
 	$(MAKE) --no-print-directory view-select-values VIEW_SELECT_PLUSARGS="$(FAST_PERIOD)" VIEW_SELECT_RUNS=$(FAST_DIR)/sim
 
 # Time each group of the placed grade at 1.0 and 1.1 GHz

@@ -29,17 +29,19 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
    bit checking = 1'b0;
    longint cycle;
    longint fill_cycle;
-@@ -380,6 +382,9 @@
+@@ -380,6 +382,11 @@
    strip_record board [$];
    // Output beats of the strip before still due at each configuration beat
    int config_backlog [$];
 +  // Pixels checked and beats wrong at each view_select value
 +  longint view_select_pixels [4];
 +  int view_select_wrong [4];
++  // Wrong output beats by strip and row, keyed by strip * 65536 + row
++  int wrong_beats [longint];
    expected_beat row_beats [$];
    longint conflict_cycles [$];
    longint last_forced_cycle;
-@@ -569,6 +574,7 @@
+@@ -569,6 +576,7 @@
      for (int k = 0; k < present; k++)
        note_latency(e, k);
      pixels_out += longint'(present);
@@ -47,7 +49,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      if (first_out_cycle >= 0)
        pixels_steady += longint'(present);
    endfunction
-@@ -599,9 +605,11 @@
+@@ -599,9 +607,12 @@
            return;
          end
          e = r.beats[r.produced];
@@ -56,13 +58,14 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
 -                         beat_text(e.data, e.user, e.last), beat_text(data, user, last)));
 +        if (!exact_match(e, data, user, last)) begin
 +          view_select_wrong[e.view_select]++;
++          wrong_beats[longint'(r.id) * 65536 + longint'(e.row)]++;
 +          fail($sformatf("strip %0d row %0d beat %0d at view_select %0d: expected %s, got %s", r.id, e.row, e.beat,
 +                         e.view_select, beat_text(e.data, e.user, e.last), beat_text(data, user, last)));
 +        end
          take_beat(r, e.valid_pixels);
          board_retire();
          return;
-@@ -637,8 +645,9 @@
+@@ -637,8 +648,9 @@
          void'(board.pop_front());
          continue;
        end
@@ -74,7 +77,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
        void'(board.pop_front());
        return;
      end
-@@ -842,6 +851,13 @@
+@@ -842,6 +854,13 @@
    // Queue the configuration beat and the flow beats of a strip at its own curve_scale
    task automatic queue_scaled_flow(strip_config_t c, flow_spec_t flow, int rows_sent, int pause_row,
                                     int pause_cycles, int gap_before);
@@ -88,7 +91,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      flow_item_t item;
      int beats;
      beats = (c.width + 3) / 4;
-@@ -1722,6 +1738,233 @@
+@@ -1722,6 +1741,356 @@
        fail($sformatf("narrow: %0.4f pixels per lane and cycle at W %0d, under %0.4f", rate, width, floor));
    endtask
  
@@ -319,10 +322,133 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
 +    end
 +  endtask
 +
++  // Flow beat of a row whose lanes read three words two apart in one bank of each image
++  // At f = 128 and a column offset of 48, lane k samples column 48 + 16 k of the
++  // left image and 48 - 14 k of the right one, which lie in words 6 + 2 k and
++  // 6 - 2 k. The sub-pixel parts change from row to row.
++  function automatic logic [255:0] spread_beat(int width, int salt, int y);
++    logic [255:0] data;
++    data = '0;
++    for (int k = 0; k < 4; k++) begin
++      int unsigned h;
++      flow_t f;
++      h = viu_stimulus::hash(seed, salt, y, k);
++      if (k < width) begin
++        f.left_x = 480 * k + 2 * int'(h % 8);
++        f.left_y = 2 * int'((h >> 4) % 8);
++        f.right_x = 2 * int'((h >> 8) % 8) - 480 * k;
++        f.right_y = 2 * int'((h >> 12) % 8);
++        data[64 * k +: 64] = encode_flow(f);
++      end else
++        data[64 * k +: 64] = {h, viu_stimulus::hash(h, k, 5, 6)};
++    end
++    return data;
++  endfunction
++
++  // Configuration beats held behind the last group of a strip
++  // Each strip is 3 columns wide, so a row is one flow beat and one group, and
++  // every group stalls two cycles at A on its three words of one bank. The last
++  // row follows the row before after 0 to 7 idle cycles, with the next
++  // configuration beat right behind it. At some of these gaps the last group
++  // still waits in G behind the stalled group, with G+1 to G+3 empty, while the
++  // configuration beat is held.
++  task automatic run_apply_drained();
++    localparam int STRIPS = 17;
++    // Consecutive strips differ in view_select
++    int order [STRIPS] = '{0, 1, 2, 3, 0, 2, 1, 3, 2, 0, 3, 1, 0, 2, 1, 0, 3};
++    strip_config_t strips [STRIPS];
++    int gaps [STRIPS];
++    int first_id;
++    int wrong_rows;
++    longint last_flow_cycle;
++    longint config_cycles [$];
++    longint config_after [$];
++    flow_item_t item;
++    set_traffic(100, 100, 100, 100, 0);
++    for (int i = 0; i < STRIPS; i++) begin
++      strips[i] = viu_stimulus::make_config(3, 3, 48, 'h8000, 0, 'h0f00 * i, 512 * (i % 5) - 1024,
++                                            viu_stimulus::random_curve(seed * 19 + i));
++      strips[i].view_select = order[i];
++      // Each gap ahead of a switch comes twice
++      gaps[i] = (i + 7) % 8;
++      queue_fill(random_image(800 + i), strips[i].height);
++    end
++    wait_fill_ahead(3000);
++    repeat (int'(RESIDENT_MARGIN)) @(posedge clk);
++
++    // Queue every strip, each configuration beat right behind the last flow beat before it
++    config_backlog.delete();
++    first_id = model.strip_count + 1;
++    for (int i = 0; i < STRIPS; i++) begin
++      item.data = encode_config(strips[i], {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
++      item.user = 1;
++      item.last = 1'($urandom_range(1));
++      item.gap = 0;
++      item.id = flow_next_id++;
++      flow_queue.push_back(item);
++      for (int y = 0; y < strips[i].height; y++) begin
++        item.data = spread_beat(strips[i].width, 800 + i, y);
++        item.user = 0;
++        item.last = 1;
++        item.gap = (y == strips[i].height - 1) ? gaps[i] : (y > 0) ? 8 : 0;
++        item.id = flow_next_id++;
++        flow_queue.push_back(item);
++      end
++    end
++    $display("[%0d] apply_drained: %0d strips of 3 columns, last rows 0 to 7 idle cycles after the row before",
++             cycle, STRIPS);
++
++    // Note when each configuration beat is taken
++    last_flow_cycle = -1;
++    fork
++      drain("apply_drained", 20000);
++      while (flow_queue.size() > 0) begin
++        @(posedge clk);
++        if (flow_tvalid && flow_tready) begin
++          if (flow_tuser) begin
++            config_cycles.push_back(cycle);
++            config_after.push_back(cycle - last_flow_cycle);
++          end else
++            last_flow_cycle = cycle;
++        end
++      end
++    join
++
++    // Report each switch and the last row of the strip before it
++    if (config_cycles.size() != STRIPS || config_backlog.size() != STRIPS)
++      fail($sformatf("apply_drained took %0d configuration beats, not %0d", config_cycles.size(), STRIPS));
++    wrong_rows = 0;
++    for (int i = 1; i < STRIPS && i < config_cycles.size() && i < config_backlog.size(); i++) begin
++      int strip_id;
++      int last_row;
++      int wrong;
++      longint key;
++      string outcome;
++      strip_id = first_id + i - 1;
++      last_row = strips[i - 1].height - 1;
++      key = longint'(strip_id) * 65536 + longint'(last_row);
++      wrong = wrong_beats.exists(key) ? wrong_beats[key] : 0;
++      outcome = "";
++      if (wrong > 0)
++        outcome = ", and the last row came out wrong";
++      $display("apply_drained: view_select %0d to %0d, last row %0d idle cycles after the row before, configuration beat %0d cycle after it with %0d output beats of the strip before in flight%s",
++               strips[i - 1].view_select, strips[i].view_select, gaps[i - 1], config_after[i], config_backlog[i],
++               outcome);
++      if (config_after[i] != 1 || config_backlog[i] == 0)
++        fail($sformatf("apply_drained strip %0d: configuration beat taken %0d cycles after the last flow beat with %0d output beats of the strip before in flight",
++                       i, config_after[i], config_backlog[i]));
++      if (wrong > 0)
++        wrong_rows++;
++    end
++    if (wrong_rows > 0)
++      fail($sformatf("apply_drained: the last row of %0d strips came out wrong while the next configuration beat was held behind it",
++                     wrong_rows));
++  endtask
++
    // Random strips under random throttles on every stream
    task automatic run_random();
      strip_config_t c;
-@@ -1916,6 +2159,8 @@
+@@ -1916,6 +2285,8 @@
        period_ns = 1.0;
      if (!$value$plusargs("curve_scale=%d", curve_scale_setting))
        curve_scale_setting = 0;
@@ -331,7 +457,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
      void'($urandom(seed));
      clk_period = period_ns * 1ns;
      fill_phase = 1ps * $urandom_range(1249, 1);
-@@ -1987,6 +2232,10 @@
+@@ -1987,6 +2358,10 @@
        steady_snapshot[i] = 0;
        steady_base[i] = 0;
      end
@@ -342,7 +468,7 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
  
      rst_n = 1'b0;
      fill_rst_n = 1'b0;
-@@ -2009,6 +2258,12 @@
+@@ -2009,6 +2384,12 @@
      end
      if (curve_scale_setting != 0)
        $display("viu_tb: curve_scale %0d in every strip that the run does not scale itself", curve_scale_setting);
@@ -355,11 +481,12 @@ diff --git a/tb/viu_tb.sv b/tb/viu_tb.sv
  
      // Start from both resets
      clocks_running = 1;
-@@ -2036,6 +2291,7 @@
+@@ -2036,6 +2417,8 @@
        "weights": run_weights();
        "scale": run_scale();
        "scale_switch": run_scale_switch();
 +      "view_select": run_view_select();
++      "apply_drained": run_apply_drained();
        "narrow": run_narrow();
        "random": run_random();
        "reset_core": run_reset_core();
