@@ -259,8 +259,10 @@ formal-selftest:
 	fi
 
 # Run everything that CI checks
-ci: ci-lanes ci-bench ci-eco-bench eco-scales eco-scales-selftest ci-flow ci-equivalence ci-early formal formal-selftest lanes4-ci \
-	spare-ci view-select-ci
+# The parts run side by side, each in a make call of its own with a log in
+# build/ci/logs. scripts/ci_parts.sh lists them with their cores.
+ci:
+	bash scripts/ci_parts.sh
 
 # Run the whole sign-off on the routed design
 # Every step runs even when an earlier one fails, so that one run shows

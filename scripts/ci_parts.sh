@@ -1,0 +1,167 @@
+#!/usr/bin/env bash
+# CI parts side by side
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+# Parts: name, cores, make arguments
+# Each part is one make call, and no two parts may write the same build
+# folder. A part starts once its cores are free, in the order below: the
+# simulator parts first, since they report within seconds, then the longest.
+# The layout parts keep the flow's own thread counts, because a layout repeats
+# only at a fixed count. The sign-off command gets the part's cores.
+parts=(
+    "lanes            1  ci-lanes"
+    "eco-scales       1  eco-scales eco-scales-selftest"
+    "view-select      1  view-select-ci"
+    "lanes4           8  lanes4-ci SIGNOFF_CORES=8"
+    "eco-bench        4  ci-eco-bench SIGNOFF_CORES=4"
+    "bench            4  ci-bench SIGNOFF_CORES=4"
+    "formal-selftest  3  formal-selftest"
+    "spare            8  spare-ci SIGNOFF_CORES=8"
+    "formal           3  formal"
+    "flow             6  ci-flow ci-equivalence ci-early SIGNOFF_CORES=6"
+    "fast             8  fast-ci SIGNOFF_CORES=8"
+)
+
+# Shared inputs, made first and alone
+# Two make calls that found the kit or a patched tree missing would both
+# build it, and each build empties its folder first.
+shared=(build/kit/config.mk eco-tree view-select-tree)
+
+cores=${CI_CORES:-$(nproc)}
+limit=${CI_PART_LIMIT:-3600}
+logs=build/ci/logs
+
+duration() {
+    printf '%dm%02ds' $(($1 / 60)) $(($1 % 60))
+}
+
+# Show the end of a failed part's log
+show_tail() {
+    echo "ci: last 40 lines of $1:"
+    tail -n 40 "$1" | sed 's/^/    /'
+}
+
+rm -rf "$logs"
+mkdir -p "$logs"
+begin=$SECONDS
+
+# Make the shared inputs
+echo "ci: shared inputs: make ${shared[*]}"
+if ! make --no-print-directory "${shared[@]}" < /dev/null > "$logs/shared.log" 2>&1; then
+    echo "ci: FAIL the shared inputs, so no part was started"
+    show_tail "$logs/shared.log"
+    exit 1
+fi
+echo "ci: shared inputs made in $(duration $((SECONDS - begin)))"
+
+# Read the parts
+declare -A part_cores part_args part_start part_time part_result pid_part
+pending=()
+for line in "${parts[@]}"; do
+    read -r name count arguments <<< "$line"
+    part_cores[$name]=$count
+    part_args[$name]=$arguments
+    pending+=("$name")
+done
+free=$cores
+running=0
+
+# Stop every part on an interrupt
+# Each part runs under timeout in a process group of its own, and timeout
+# passes the signal on to that group.
+stop() {
+    echo "ci: interrupted, stopping the running parts"
+    for pid in "${!pid_part[@]}"; do
+        kill -TERM "$pid" 2> /dev/null
+    done
+    wait
+    exit 130
+}
+trap stop INT TERM
+
+# Start a part in the background
+start() {
+    local name=$1 log=$logs/$1.log
+    echo "make --no-print-directory ${part_args[$name]}" > "$log"
+    timeout --kill-after=60 "$limit" make --no-print-directory ${part_args[$name]} < /dev/null >> "$log" 2>&1 &
+    pid_part[$!]=$name
+    part_start[$name]=$SECONDS
+    free=$((free - part_cores[$name]))
+    running=$((running + 1))
+    echo "ci: start $name at $(duration $((SECONDS - begin))) on ${part_cores[$name]} of $cores cores: make ${part_args[$name]}"
+}
+
+# Start every waiting part that fits
+# A part wider than the whole budget starts alone.
+start_fitting() {
+    local name waiting=()
+    for name in "${pending[@]}"; do
+        if ((part_cores[$name] <= free || running == 0)); then
+            start "$name"
+        else
+            waiting+=("$name")
+        fi
+    done
+    pending=("${waiting[@]}")
+}
+
+# Record a finished part
+# A time-out, a crash or a missing log fails the part.
+finish() {
+    local pid=$1 status=$2 name=${pid_part[$1]} log=$logs/${pid_part[$1]}.log result
+    unset "pid_part[$pid]"
+    part_time[$name]=$((SECONDS - part_start[$name]))
+    free=$((free + part_cores[$name]))
+    running=$((running - 1))
+    if [ ! -f "$log" ]; then
+        result=FAIL
+        status="$status, no log"
+    elif ((status == 124 || status == 137)); then
+        result=TIMEOUT
+    elif ((status != 0)); then
+        result=FAIL
+    else
+        result=PASS
+    fi
+    part_result[$name]=$result
+    echo "ci: end   $name $result after $(duration "${part_time[$name]}") (exit $status)"
+    echo "ci: $name ended with exit $status after $(duration "${part_time[$name]}")" >> "$log"
+    if [ "$result" != PASS ]; then
+        if [ "$result" = TIMEOUT ]; then
+            echo "ci: $name was stopped after the limit of $limit s"
+        fi
+        show_tail "$log"
+    fi
+}
+
+# Run the parts
+echo "ci: ${#parts[@]} parts on $cores cores, logs in $logs"
+while ((${#pending[@]} > 0 || running > 0)); do
+    start_fitting
+    wait -n -p finished
+    status=$?
+    if [ -n "${finished:-}" ]; then
+        finish "$finished" "$status"
+    fi
+done
+
+# Report
+passed=0
+failed=0
+echo
+printf 'ci: %-16s %5s %8s %8s  %s\n' part cores start time result
+for line in "${parts[@]}"; do
+    read -r name _ <<< "$line"
+    printf 'ci: %-16s %5d %8s %8s  %s\n' "$name" "${part_cores[$name]}" \
+        "$(duration $((part_start[$name] - begin)))" "$(duration "${part_time[$name]}")" "${part_result[$name]}"
+    if [ "${part_result[$name]}" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "ci: whole run $(duration $((SECONDS - begin)))"
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
