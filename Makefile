@@ -232,7 +232,8 @@ ci-lanes:
 	$(MAKE) --no-print-directory sim-all LANES=3
 	$(MAKE) --no-print-directory sim-all LANES=4
 
-# Prove the blend quotient mutant and mutant 22 of the four-lane draw harmless
+# Prove the blend quotient mutant and mutant 22 of the four-lane draw harmless,
+# and the beats term of the apply condition redundant
 # Each proof fails when an engine leaves it undecided. The abort marker proof
 # runs in a folder of its own, because both proofs derive a copy of the group
 # pipeline.
@@ -244,6 +245,7 @@ formal:
 	@mkdir -p $(FORMAL_DIR)
 	python3 tests/formal/blend_quotient.py $(FORMAL_DIR)
 	python3 tests/formal/abort_marker.py $(FORMAL_DIR)/abort_marker
+	python3 tests/formal/apply_drained.py $(FORMAL_DIR)/apply_drained
 
 # Show that the abort marker proof fails on a mutant that closes every beat
 formal-selftest:
@@ -256,6 +258,15 @@ formal-selftest:
 	  grep -m 2 "Assert failed" $(FORMAL_DIR)/close_all.log; \
 	else \
 	  tail -n 20 $(FORMAL_DIR)/close_all.log; echo "formal-selftest: the proof failed for another reason"; exit 1; \
+	fi
+	@if python3 tests/formal/apply_drained.py $(FORMAL_DIR)/no_group --mutant no-group \
+	    > $(FORMAL_DIR)/no_group.log 2>&1; then \
+	  echo "formal-selftest: the apply proof passed a mutant that applies a strip while G holds a group"; exit 1; \
+	elif grep -q "Assert failed" $(FORMAL_DIR)/no_group.log; then \
+	  echo "formal-selftest: the apply proof failed on a mutant that applies a strip while G holds a group, as it must"; \
+	  grep -m 2 "Assert failed" $(FORMAL_DIR)/no_group.log; \
+	else \
+	  tail -n 20 $(FORMAL_DIR)/no_group.log; echo "formal-selftest: the apply proof failed for another reason"; exit 1; \
 	fi
 
 # Run everything that CI checks

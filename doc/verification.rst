@@ -728,9 +728,33 @@ These are weaknesses of the new run:
   ``scale`` and ``weights`` test the curve only at 0 and 3.
 * The run prints no latency figure, because its random flow leaves no
   conflict-free pixels; the latency at each value comes from ``latency``.
-* Dropping either ``beats == 0`` or ``!group_valid`` from the condition that
-  applies a configuration survives every run. Both terms are release 1.2
-  logic and are probably redundant; no proof says so.
+* A configuration applied while G still holds the last group of the strip
+  before, which dropping ``!group_valid`` from the condition that applies it
+  allows, survives this run. ``apply_drained`` catches it.
+
+The ``apply_drained`` run sends 17 strips of 3 columns and 3 rows back to
+back, each at another ``view_select`` than the strip before, with lanes that
+read three words of one bank in each image, so that every group stalls two
+cycles at A. Each last row follows the row before after 0 to 7 idle cycles,
+and the next configuration beat is taken in the cycle after it, so that at
+gaps of 3 and 4 cycles the last group still waits in G, with G+1 to G+3 empty,
+while that beat is held. Without ``!group_valid``
+(``eco/view_select/mutants/no_group_drained.patch``) the run fails at both
+``LANES`` values, at seeds 1 to 3 and at ``clk`` periods of 0.8, 0.909, 1.0,
+1.37 and 2.0 ns. At seed 1 it prints ``strip 5 row 2 beat 0 at view_select 0:
+expected 0000 d0ca 586f b08d user 0 last 1, got 0000 5ebc 81a1 f80d user 0
+last 1`` and ``apply_drained: the last row of 4 strips came out wrong while
+the next configuration beat was held behind it``. Without ``beats == 0``
+(``no_beats_drained.patch``) it passes, as every other run does, because the
+skid holds flow beats only while G holds a group, and ``!group_valid``
+therefore implies ``beats == 0``. Both k-induction and PDR proved this on a
+copy of the flow ingress with every input free, at both ``LANES`` values, so
+no stimulus can catch that mutant. ``tests/formal/apply_drained.py`` repeats
+this proof on the flow ingress of the doubly patched RTL, which is the same
+file as in the frozen and the release 1.2 RTL, and proves the term redundant
+at ``LANES`` = 3 and 4 by k-induction and PDR in about 3 seconds. ``make
+formal`` runs it. With ``--mutant no-group`` it drops ``!group_valid``
+instead and must fail, which ``make formal-selftest`` checks.
 
 The release 1.4 sign-off configuration runs ``view_select`` in place of
 ``scale_switch``, since the sign-off command takes at most 12 runs.
