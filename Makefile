@@ -275,15 +275,55 @@ formal-selftest:
 ci:
 	bash scripts/ci_parts.sh
 
-# Run the whole sign-off on the routed design
+# Run the whole sign-off on the routed designs
 # Every step runs even when an earlier one fails, so that one run shows
 # every failure. The target fails if any step failed, and the sign-off
 # command counts as passed only with SIGNOFF PASS, since an open list also
 # exits 0.
-# Release 1.1 is signed off first, then the ECO on its layout, which is
-# release 1.2, the four-lane derivative of release 1.3, and last the
-# spare-cell base and its metal-only ECO of release 1.4.
+# Two streams run side by side after the kit and both patched trees are
+# made: release 1.1, its ECO (release 1.2) and the four-lane derivative
+# (release 1.3) in one, and the spare-cell base, its metal-only ECO
+# (release 1.4) and the 1.1 GHz grade (release 1.5) in the other. Each
+# layout keeps its pinned thread count, so it repeats as it does alone, and
+# each stream's sign-off runs get half the cores.
+SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_STREAM_CORES ?= 7
+SIGNOFF_FIRST = block-signoff eco-signoff lanes4-signoff
+SIGNOFF_SECOND = spare-signoff metal-signoff fast-signoff
+
+.PHONY: block-signoff signoff-stream
+
+# $(call signoff_stream,NAME,TARGETS) runs one stream in the background,
+# its whole output in its log and its progress lines on the console
+signoff_stream = ( $(MAKE) --no-print-directory signoff-stream STREAM="$(2)" 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log | \
+	grep --line-buffered -E "^(signoff-stream|SIGNOFF)"; exit $${PIPESTATUS[0]} )
+
 signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory $(KIT)/config.mk eco-tree view-select-tree
+	@echo "signoff: $(SIGNOFF_FIRST) beside $(SIGNOFF_SECOND), logs in $(SIGNOFF_LOGS)"
+	@$(call signoff_stream,first,$(SIGNOFF_FIRST)) & first=$$!; \
+	$(call signoff_stream,second,$(SIGNOFF_SECOND)) & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	grep -h "failed:" $(SIGNOFF_LOGS)/first.log $(SIGNOFF_LOGS)/second.log | grep -v "^signoff-stream" ; \
+	if [ $$first_status -ne 0 ] || [ $$second_status -ne 0 ]; then echo "signoff: failed, see $(SIGNOFF_LOGS)"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Run the targets of one stream in order, each even when one before failed
+signoff-stream:
+	@failed=""; \
+	for target in $(STREAM); do \
+	  echo "signoff-stream: $$target started at $$(date +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$target SIGNOFF_CORES=$(SIGNOFF_STREAM_CORES); then \
+	    echo "signoff-stream: $$target passed at $$(date +%H:%M:%S)"; \
+	  else \
+	    echo "signoff-stream: $$target FAILED at $$(date +%H:%M:%S)"; failed="$$failed $$target"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-stream: failed:$$failed"; exit 1; fi
+
+# Sign off release 1.1 and run the project checks on it
+block-signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="$$failed finish"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(R)/signoff.log; \
@@ -292,12 +332,8 @@ signoff:
 	$(MAKE) --no-print-directory measure || failed="$$failed measure"; \
 	$(MAKE) --no-print-directory scan-sim NETLIST_DEF=$(R)/final.def || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(R)/final.def || failed="$$failed reset-sim"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	$(MAKE) --no-print-directory lanes4-signoff || failed="$$failed lanes4-signoff"; \
-	$(MAKE) --no-print-directory spare-signoff || failed="$$failed spare-signoff"; \
-	$(MAKE) --no-print-directory metal-signoff || failed="$$failed metal-signoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "block-signoff: failed:$$failed"; exit 1; fi; \
+	echo "block-signoff: every step passed"
 
 # Netlist simulations
 # Both run on the netlist of the last layout stage, or on one written from a
@@ -491,7 +527,7 @@ VIEWS_WITHOUT_GDS = $(VIEWS)/viu.lef $(VIEWS)/viu.v $(VIEWS_SDC) \
 
 # The views of the derivative and of release 1.4 are built too, each in a
 # folder of its own
-VIEWS_DERIVATIVES ?= lanes4-views metal-views
+VIEWS_DERIVATIVES ?= lanes4-views metal-views fast-views
 
 views: views-without-gds $(VIEWS)/viu.gds $(VIEWS_DERIVATIVES)
 
