@@ -547,6 +547,39 @@ inputs are tied low and its output is open. 26 clusters sit in the north
 fill strip and the macro channels and 30 in the south band, so a later
 metal-only change has spares within about 15 um of any logic cell.
 
+Release 1.5: the 1.1 GHz speed grade
+-------------------------------------
+
+``viu_fast`` is the function of release 1.4, view select included, at
+``LANES`` = 3 with ``clk`` at 0.909 ns (1.1 GHz). Ports, pins, pin order,
+outline (238.14 by 158.76 um) and supply pins are those of release 1.4, so
+it drops into the same place on the chip. ``make fast-signoff`` signs it off
+in ``build/fast``, and ``make views`` writes its views into
+``build/views_fast`` with the same names and checks as those of ``viu``.
+
+The views assume these clocks and budgets:
+
+=================== ============================================================
+item                value
+=================== ============================================================
+``clk``             0.909 ns in ``func``, 10 ns in ``shift``
+``fill_clk``        1.25 ns in ``func``, 10 ns in ``shift``
+port budgets        as for the block, in picoseconds (flow 400, fill 500,
+                    output 650, scan 400 in ``func``, 4,000 in ``shift``)
+crossing bounds     0.909 ns on the Gray pointers, FIFO words and resets
+uncertainty         30 ps setup, 8 ps hold
+=================== ============================================================
+
+``out_tready`` then leaves 0.909 - 0.650 - 0.030 = 0.229 ns inside the block
+to reach every lane, against 0.320 ns at 1.0 GHz. Keep the output budget at
+650 ps at the top. A top that gives the block less of the period breaks
+that path.
+
+The netlist holds LVT and, on the critical cones, SLVT cells of the same
+groups, and SLVT fillers beside the LVT ones. The SLVT cells leak more, so
+the grade's power at SS is higher than the clock alone explains (see the
+power notes).
+
 What was not checked
 --------------------
 

@@ -147,3 +147,13 @@ macro row, which spaces the M9 straps at 20.41 um per net (three lanes:
 19.67 um), again with twelve pairs. The worst static drop is 7.67 mV on VDD
 (1.22%) and 10.13 mV on VSS (1.61%). These figures are estimates for the
 same reason as above.
+
+The 1.1 GHz speed grade, on the same workload run at 0.909 ns, draws 100.30
+mW at SS, 78.26 mW of it the macros (their Liberty figures and the 6.6 mW
+estimate each) and 22.04 mW the standard cells, 1.16 mW of that in its
+SLVT cells. Leakage is 1.98 mW, 0.15 mW of it in the SLVT cells. The spare
+base of release 1.4, of the same outline at 1.0 GHz, draws 91.27 mW with
+19.99 mW in the standard cells and 1.85 mW of leakage, so the cells draw
+10.3% more at 10% more clock. The grade's grid is the spare base's. The
+worst static drop is 7.36 mV on VDD (1.17%) and 9.64 mV on VSS (1.53%).
+These figures are estimates for the same reason as above.

@@ -392,6 +392,41 @@ chains, each within one clock domain.
 Chains 13 to 15 (``scan_in[13]`` to ``scan_in[15]`` and the matching
 ``scan_out`` bits) run on ``fill_clk``, and the other thirteen on ``clk``.
 
+Speed grade at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block also comes as a 1.1 GHz speed grade (``viu_fast``) with the
+release 1.4 function at ``LANES`` = 3. Only the core clock changes:
+
+=========== ========== ========== ================================================
+clock       func       shift      reaches
+=========== ========== ========== ================================================
+clk         0.909 ns   10 ns      every core register, the eight macros, clock gates
+fill_clk    1.250 ns   10 ns      the fill FIFO write sides and their synchronizers
+=========== ========== ========== ================================================
+
+Every port budget stays in picoseconds as for the block (flow 400 ps, fill
+500 ps, output 650 ps, scan ports 400 ps in ``func`` and 4 ns in
+``shift``), because wires and neighbours outside the block set them. The
+uncertainties stay at 30 ps for setup and 8 ps for hold. Every crossing
+bound, on the Gray pointers, the FIFO words and the reset synchronizers,
+is the shorter period, 0.909 ns. A reset held for 10 ns spans 11 periods of
+``clk``.
+
+The latency bound of 16 cycles holds as stated above. A window row of 16
+words now takes 16 x 1.25 / 0.909 = 22 core cycles to fill, so the fill's
+bound on the rate is ``W / (22 LANES)`` pixels per lane per cycle:
+
+============ ======================== ==================================
+``LANES``    strip width ``W``        sustained rate per lane per cycle
+============ ======================== ==================================
+3            66 to 128                at least 0.8
+3            under 66                 at least 0.8 x W / 66
+============ ======================== ==================================
+
+The workload strip of 128 columns has a bound of 1.94 and stays
+compute-bound.
+
 RTL freeze
 ----------
 

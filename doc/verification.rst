@@ -759,3 +759,31 @@ instead and must fail, which ``make formal-selftest`` checks.
 The release 1.4 sign-off configuration runs ``view_select`` in place of
 ``scale_switch``, since the sign-off command takes at most 12 runs.
 ``scale_switch`` stays in the release 1.2 configuration.
+
+Speed grade runs
+----------------
+
+The 1.1 GHz grade runs the locked testbench with both bench patches, as
+release 1.4 does, and adds no bench change. Its sign-off configuration lists
+the twelve runs of release 1.4, and the sign-off command adds
+``+period_ns=0.909`` from the design's clock, so the core clock runs at
+0.909 ns while the bench keeps ``fill_clk`` at 1.25 ns. The workload gives
+0.957 pixels per lane and cycle and a latency of 14 cycles, as at 1.0 GHz,
+because the workload strip stays bound by the lanes.
+
+``make fast-view-select`` runs ``view_select`` and ``apply_drained`` and the
+workload and latency at every select value, and ``make fast-narrow`` the
+narrow run at 80, 64 and 48 columns, all with ``+period_ns=0.909``:
+
+============ =============== ================== ===========
+``W``        fill bound      held to            result
+============ =============== ================== ===========
+80           1.21            0.8                0.9637
+64           0.970           0.7758             0.9104
+48           0.727           0.5818             0.7256
+============ =============== ================== ===========
+
+The bench's own rule for the narrow run takes a row as 20 core cycles, so
+each run passes ``+rate_floor`` with the grade's rule of 0.8 x min(1,
+W / 66). The runs also meet the bench's stricter line (0.64 at 48 columns).
+At 48 columns the rate lies within 0.3% of the fill's bound.
