@@ -49,6 +49,9 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `metal_eco`_ 1           sign-off      +20.9 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
 `metal_eco`_ 2           sign-off      +21.0 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
 `release_1_4`_           sign-off      +21.0 ps  0         +7.9 ps  0          0          21,501 um2 (58%)
+`speed_grade`_ first     placement     +45.2 ps  0         n/a      not routed not run    21,191 um2 (58%)
+`speed_grade`_ adopted   placement     +82.7 ps  0         n/a      not routed not run    21,253 um2 (58%)
+`speed_grade`_ routed    sign-off      +24.7 ps  0         +7.7 ps  0          0          21,537 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -71,6 +74,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _spare_base: spare_base.rst
 .. _metal_eco: metal_eco.rst
 .. _release_1_4: release_1_4.rst
+.. _speed_grade: speed_grade.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -123,4 +127,5 @@ views alone, without a clock tree or timing.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole
 sign-off run of each configuration, written by ``signoff run --record``. ``final_picture.png`` is
-drawn by ``make picture-final``.
+drawn by ``make picture-final``, and ``fast_final.png``, the speed grade's
+final layout, by ``make fast-picture-final``.

@@ -33,6 +33,23 @@ viu_eco,setup_slack_ns,0.018021
 viu_eco,synth_cells,57598
 viu_eco,timed_endpoints,47582
 viu_eco,wire_length_um,429297
+viu_fast,bench_latency_cycles,14
+viu_fast,bench_pixels_per_lane_cycle,0.9567
+viu_fast,bench_workload_end_ns,4267.4
+viu_fast,bench_workload_start_ns,372.6
+viu_fast,cell_area_um2,10270.4
+viu_fast,core_area_um2,36954.5
+viu_fast,die_area_um2,37807.1
+viu_fast,excepted_endpoints,8744
+viu_fast,exceptions,11
+viu_fast,hold_slack_ns,0.007699
+viu_fast,max_delays_ns,0.909
+viu_fast,period_ns,0.909
+viu_fast,power_mw,100.304
+viu_fast,setup_slack_ns,0.024668
+viu_fast,synth_cells,57509
+viu_fast,timed_endpoints,47574
+viu_fast,wire_length_um,421454
 viu_lanes4,bench_latency_cycles,12
 viu_lanes4,bench_pixels_per_lane_cycle,0.9691
 viu_lanes4,bench_workload_end_ns,3544.5
