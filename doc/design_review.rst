@@ -77,7 +77,7 @@ and the release run is that of release 1.1.
        Values derived from the configuration are formed by G+3 and travel
        with their group.
      - strips (back-to-back strips with different ramps and curves), latency; release run: strips and latency passed
-   * - R7
+   * - P1
      - A beat taken on the edge after ``rst_n`` was asserted was lost. The two
        halves of a fill FIFO left reset on different edges. A fill reset left a
        stray pixel that shifted the next strip, and after ``rst_n`` alone the
@@ -290,7 +290,108 @@ review of its own. Its findings reuse the ids S1 to S3 and are listed apart:
        derivative's rule with the spares counted.
      - ``make spare-measure`` on the base layout
 
+
 The review also recomputed the bank map, the merging of equal reads, the
 ring size, the port bandwidth, the output packing, the outline, the pins per
 edge, the read, address and stall timing, the latency and the power, and
 found them sound.
+
+The plan of release 1.5, the 1.1 GHz speed grade, had a review of its own
+with findings F1 to F5. Rows G1 to G4 cover four goals of the release that
+the findings do not: the grade's own limits, one release run for all six
+configurations, the CI time and the test gap that release 1.4 left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Port budgets taken as a share of the 0.909 ns period loosen the
+       specification's port delays (591 ps on ``out_tready`` against
+       650 ps), so a path that signs off at 0 ps misses by 59 ps on the chip.
+     - high
+     - Every port budget of the grade stays in picoseconds as at 1.0 GHz.
+       The grade's constraints set only the core period and the crossing
+       bound and read the block's port constraints as they are.
+     - the port budget items of the ``viu_fast`` sign-off (sdc and slack
+       checks); output TREADY in the grade's group slack table (+82.7 ps at
+       placement at 1.1 GHz)
+   * - F2
+     - A crossing bound of 1.0 ns outlasts the 0.909 ns core period, so two
+       steps of a Gray pointer can overlap at the fill side.
+     - medium
+     - Every crossing bound of the grade, on the Gray pointers, the FIFO
+       words and the reset synchronizers, is 0.909 ns in both modes, and the
+       Gray spread measurement takes the shorter period from the
+       constraints.
+     - the constrained and crossings checks of the ``viu_fast`` sign-off
+       (``max_delays_ns`` 0.909); ``make fast-measure`` (Gray spread limit
+       909 ps, widest 27.1 ps at SS)
+   * - F3
+     - The locked bench cannot run an 880 MHz fill clock, and at
+       ``+period_ns=0.909`` a row takes 22 core cycles, so the narrow-strip
+       rule as first stated fails (0.727 at W = 48 against 0.8).
+     - medium
+     - The fill clock stays at 800 MHz, the specification states the
+       grade's rate by ``W / (22 LANES)``, and every bench run of the grade
+       sets ``+period_ns=0.909``.
+     - the ``viu_fast`` sign-off bench (the command adds the design's
+       0.909 ns period); ``make fast-narrow`` at 80, 64 and 48 columns held
+       to 0.8 x min(1, W / 66); ``make fast-view-select``
+   * - F4
+     - A cells ceiling of 120,000 broke the rule used for the four-lane
+       derivative.
+     - low
+     - 105,000, twice the planned 50,000 with 5% for the faster target.
+     - the size check of the ``viu_fast`` sign-off
+   * - F5
+     - A die ceiling of 40,000 um2 applied the cells' growth to the macros
+       and the pin margin.
+     - low
+     - 39,500 um2, and the project's utilization check stays the binding
+       test.
+     - the die goal of the ``viu_fast`` sign-off (37,807 um2);
+       ``make fast-check-floorplan`` (53.8% starting utilization)
+   * - G1
+     - The spare base's limits came from its adopted layout, one hold buffer
+       above its figure.
+     - medium
+     - The grade's limits, 3,500 hold buffers and 66,000 placed cells, were
+       derived from its first routed layout and written into the floorplan
+       document before any later run, and are not changed after.
+     - ``make fast-measure`` (3,070 hold buffers and 65,128 placed cells on
+       the adopted layout, which is the first routed one)
+   * - G2
+     - Release 1.4 was signed off in two steps from two commits, because a
+       record row and a make rule were missing in the first.
+     - medium
+     - One ``make signoff`` signs off all six configurations in two streams
+       side by side, each target even when one before failed, after the kit
+       and both patched trees are made.
+     - the release run of commit 92e3a77 in a clean checkout: six
+       ``SIGNOFF PASS`` and every project check in 1 hour 30 minutes, then
+       ``make views views-selftest`` (release record of 1.5)
+   * - G3
+     - CI took 34 minutes at release 1.4 against an aim of 20, and the speed
+       grade adds a flow through placement with its checks.
+     - medium
+     - ``make ci`` makes the kit and both patched trees, then runs eleven
+       parts side by side within the machine's cores, each with its own log,
+       and prints the tail of a part that fails. No check was dropped.
+     - CI on a clean clone of commit 92e3a77 with nothing else running:
+       17 minutes 34 seconds (README, test command)
+   * - G4
+     - Dropping ``beats == 0`` or ``!group_valid`` from release 1.2's apply
+       condition survived every run.
+     - medium
+     - The ``apply_drained`` run in the view select bench patch fails on the
+       condition without ``!group_valid``. The condition without
+       ``beats == 0`` is proved to equal the design's, so no run can fail
+       on it.
+     - ``make view-select-drain-selftest``; ``tests/formal/apply_drained.py``
+       in ``make formal``

@@ -52,6 +52,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `speed_grade`_ first     placement     +45.2 ps  0         n/a      not routed not run    21,191 um2 (58%)
 `speed_grade`_ adopted   placement     +82.7 ps  0         n/a      not routed not run    21,253 um2 (58%)
 `speed_grade`_ routed    sign-off      +24.7 ps  0         +7.7 ps  0          0          21,537 um2 (58%)
+`release_1_5`_           sign-off      +24.7 ps  0         +7.7 ps  0          0          21,537 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -75,6 +76,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _metal_eco: metal_eco.rst
 .. _release_1_4: release_1_4.rst
 .. _speed_grade: speed_grade.rst
+.. _release_1_5: release_1_5.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -121,7 +123,12 @@ metal-only ECO on that base: its first sign-off run, which failed on the
 slew of the select decode's long nets (1), and the run after the fix (2).
 ``spare_clusters.png`` is drawn by ``make metal-picture``. ``release_1_4``
 is the release run of all five configurations, with the three sets of
-views; its row is the ECO's.
+views; its row is the ECO's. ``speed_grade`` records the 1.1 GHz grade: its
+first placement, the adopted placement after the synthesis aim and the
+placement margin, both timed by group at 1.0 and 1.1 GHz, and the sign-off
+run of its first routed layout, which is the adopted one. ``release_1_5``
+is the one release run of all six configurations, with the four sets of
+views; its row is the grade's.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 
