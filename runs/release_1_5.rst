@@ -73,7 +73,7 @@ Project checks of the speed grade
     hold_buffers: PASS 3070 hold buffers (limit 3500), 65128 placed cells (limit 66000)
     viu_scan_tb: PASS
     reset_x_tb: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence: EQUIVALENT (exit 0)
     FIGURE narrow_pixels_per_lane_cycle 0.9637     (W = 80)
     FIGURE narrow_pixels_per_lane_cycle 0.9104     (W = 64)
     FIGURE narrow_pixels_per_lane_cycle 0.7256     (W = 48)
