@@ -309,15 +309,15 @@ ci:
 # Two streams run side by side after both kits and both patched trees are
 # made: release 1.1, its ECO (release 1.2), the four-lane derivative
 # (release 1.3) and the derivative on 256x64 macros (release 1.6) in one,
-# and the spare-cell base, its metal-only ECO (release 1.4) and the 1.1 GHz
-# grade (release 1.5) in the other. The largest sign-off process holds
+# and the spare-cell base, its metal-only ECO (release 1.4), the 1.1 GHz
+# grade (release 1.5) and the compact outline (release 1.7) in the other. The largest sign-off process holds
 # about 18.5 GB, so a third stream could overrun the memory. Each
 # layout keeps its pinned thread count, so it repeats as it does alone, and
 # each stream's sign-off runs get half the cores.
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_STREAM_CORES ?= 7
 SIGNOFF_FIRST = block-signoff eco-signoff lanes4-signoff mem64-signoff
-SIGNOFF_SECOND = spare-signoff metal-signoff fast-signoff
+SIGNOFF_SECOND = spare-signoff metal-signoff fast-signoff compact-signoff
 
 .PHONY: block-signoff signoff-stream
 
@@ -584,7 +584,7 @@ VIEWS_WITHOUT_GDS = $(VIEWS)/viu.lef $(VIEWS)/viu.v $(VIEWS_SDC) \
 
 # The views of the derivative and of release 1.4 are built too, each in a
 # folder of its own
-VIEWS_DERIVATIVES ?= lanes4-views metal-views fast-views mem64-views
+VIEWS_DERIVATIVES ?= lanes4-views metal-views fast-views mem64-views compact-views
 
 views: views-without-gds $(VIEWS)/viu.gds $(VIEWS_DERIVATIVES)
 
@@ -1277,7 +1277,8 @@ patch-points: $(R)/$(MEASURE_STAGE).odb
 # Show that each spare check fails on a broken copy of the placed base
 # One copy changes a spare NOR2 into a NAND2, one moves a whole cluster onto
 # another, one takes a spare input off its tie, and one puts a spare flop on
-# the clock. A share range that the base misses stands in for a wrong count.
+# the clock. A share range that the layout misses stands in for a wrong
+# count.
 SPARE_SELFTEST = $(SPARE_FLOW)/selftest/spares
 SPARE_PLACED = $(SPARE_FLOW)/5_3_detail.def
 SPARE_CHECK = CHECK_KIND=placed FLOW_SETTINGS=$(SPARE_SETTINGS) $(CHECK_FLOORPLAN)
@@ -1296,12 +1297,19 @@ endef
 
 .PHONY: spare-selftest
 
+# The same self-test runs on another layout with spares, placed beforehand
+# (SPARE_SELFTEST_PLACE=true), whose results and settings replace the
+# base's and whose cluster holds SPARE_NAND2_CHANGED NAND2 after the change.
+SPARE_SELFTEST_PLACE ?= $(SPARE_MAKE) place
+SPARE_NAND2_CHANGED ?= 4
+SPARE_SELFTEST_SHARE ?= 2.0 2.5
+
 spare-selftest: $(ECO_TREE)/rtl/files.f
-	$(SPARE_MAKE) place
+	$(SPARE_SELFTEST_PLACE)
 	@mkdir -p $(SPARE_SELFTEST)
 	awk '$$1 == "-" && $$2 == "spare_south_1_4_nor2x1_0" {sub(/NOR2x1_/, "NAND2x1_")} {print}' \
 	  $(SPARE_PLACED) > $(SPARE_SELFTEST)/kind_changed.def
-	$(call spare_fails,kind_changed,,cluster spare_south_1_4 holds 4 NAND2x1)
+	$(call spare_fails,kind_changed,,cluster spare_south_1_4 holds $(SPARE_NAND2_CHANGED) NAND2x1)
 	awk '$$1 == "-" && $$2 == "spare_north_0_0_tie0" {x = $$(NF - 4); y = $$(NF - 3)} \
 	  $$1 == "-" && index($$2, "spare_south_1_4_") == 1 && /PLACED/ {$$(NF - 4) = x; $$(NF - 3) = y} {print}' \
 	  $(SPARE_PLACED) > $(SPARE_SELFTEST)/cluster_moved.def
@@ -1313,7 +1321,7 @@ spare-selftest: $(ECO_TREE)/rtl/files.f
 	$(call spare_fails,flop_clocked,,unused spare flop spare_south_1_4_sdfhx1_0 has a clock)
 	$(call spare_fails,flop_clocked,,1 scan flops are on no chain)
 	cp $(SPARE_PLACED) $(SPARE_SELFTEST)/share.def
-	$(call spare_fails,share,SPARE_SHARE_LIMITS="2.0 2.5",outside 2.0% to 2.5%)
+	$(call spare_fails,share,SPARE_SHARE_LIMITS="$(SPARE_SELFTEST_SHARE)",outside $(word 1,$(SPARE_SELFTEST_SHARE))% to $(word 2,$(SPARE_SELFTEST_SHARE))%)
 	@echo "spare-selftest: every spare check failed on its broken copy"
 
 # Run what CI needs of the base
@@ -1775,45 +1783,57 @@ MEM64_FIGURE_CASES = workload latency conflict strips edges weights random reset
 MEM64_FIGURES = $(MEM64_DIR)/figures
 MEM64_SIM = $(MEM64_MAKE) RTL_LIST=$(MEM64_RTL_LIST)
 
-# $(call compare_figures,REFERENCE,DERIVATIVE) prints both side by side and
-# fails on a figure that differs or is missing from either
-compare_figures = awk 'FNR == 1 {side++} {value[side, $$1 " " $$2] = $$3; names[$$1 " " $$2] = 1} \
+# $(call compare_figures,REFERENCE,DERIVATIVE,LABEL) prints both side by side
+# and fails on a figure that differs or is missing from either
+compare_figures = awk -v label=$(3) 'FNR == 1 {side++} {value[side, $$1 " " $$2] = $$3; names[$$1 " " $$2] = 1} \
 	END { \
 	  for (name in names) {count++; for (place = count; place > 1 && order[place - 1] > name; place--) order[place] = order[place - 1]; order[place] = name} \
 	  for (place = 1; place <= count; place++) { \
 	    name = order[place]; \
-	    if (!((1, name) in value) || !((2, name) in value)) {print "mem64-figures: FAIL " name " is missing from one side"; failed++} \
-	    else if (value[1, name] != value[2, name]) {print "mem64-figures: FAIL " name ": metal ECO " value[1, name] ", derivative " value[2, name]; failed++} \
-	    else {printf "mem64-figures: %-44s %12s %12s\n", name, value[1, name], value[2, name]; same++}} \
-	  if (same == 0 || failed) {print "mem64-figures: " failed + 0 " figures differ or are missing"; exit 1} \
-	  print "mem64-figures: all " same " figures equal"}' $(1) $(2)
+	    if (!((1, name) in value) || !((2, name) in value)) {print label ": FAIL " name " is missing from one side"; failed++} \
+	    else if (value[1, name] != value[2, name]) {print label ": FAIL " name ": metal ECO " value[1, name] ", derivative " value[2, name]; failed++} \
+	    else {printf "%s: %-44s %12s %12s\n", label, name, value[1, name], value[2, name]; same++}} \
+	  if (same == 0 || failed) {print label ": " failed + 0 " figures differ or are missing"; exit 1} \
+	  print label ": all " same " figures equal"}' $(1) $(2)
 
-mem64-figures: $(VIEW_SELECT_TREE)/rtl/files.f
-	@rm -rf $(MEM64_FIGURES) && mkdir -p $(MEM64_FIGURES)
+# $(call figures_run,LABEL,SIM,FOLDER) runs each case on the metal ECO's RTL
+# and on the derivative's SIM and compares the figures
+define figures_run
+	@rm -rf $(3) && mkdir -p $(3)
 	@for case in $(MEM64_FIGURE_CASES); do \
 	  run=$${case%%:*}; plusargs=$$(echo "$${case#$$run}" | tr -d ':'); folder=$$(echo "$$case" | tr ':+=' '___'); \
-	  for side in metal_eco mem64; do \
-	    if [ $$side = mem64 ]; then \
-	      $(MEM64_SIM) sim-$$run SIM_PLUSARGS="$$plusargs" SIM_DIR=$(MEM64_FIGURES)/$$side/$$folder > /dev/null; \
+	  for side in metal_eco derivative; do \
+	    if [ $$side = derivative ]; then \
+	      $(2) sim-$$run SIM_PLUSARGS="$$plusargs" SIM_DIR=$(3)/$$side/$$folder > /dev/null; \
 	    else \
-	      $(VIEW_SELECT_SIM) LANES=3 sim-$$run SIM_PLUSARGS="$$plusargs" SIM_DIR=$(MEM64_FIGURES)/$$side/$$folder > /dev/null; \
-	    fi || { echo "mem64-figures: $$case did not pass on the $$side side"; exit 1; }; \
-	    awk -v run=$$folder '$$1 == "FIGURE" {print run, $$2, $$3}' $(MEM64_FIGURES)/$$side/$$folder/$$run.log \
-	      >> $(MEM64_FIGURES)/$$side.txt; \
+	      $(VIEW_SELECT_SIM) LANES=3 sim-$$run SIM_PLUSARGS="$$plusargs" SIM_DIR=$(3)/$$side/$$folder > /dev/null; \
+	    fi || { echo "$(1): $$case did not pass on the $$side side"; exit 1; }; \
+	    awk -v run=$$folder '$$1 == "FIGURE" {print run, $$2, $$3}' $(3)/$$side/$$folder/$$run.log \
+	      >> $(3)/$$side.txt; \
 	  done; \
-	  echo "mem64-figures: $$case ran on both sides"; \
+	  echo "$(1): $$case ran on both sides"; \
 	done
-	@$(call compare_figures,$(MEM64_FIGURES)/metal_eco.txt,$(MEM64_FIGURES)/mem64.txt) | tee $(MEM64_FIGURES)/compare.txt
+	@$(call compare_figures,$(3)/metal_eco.txt,$(3)/derivative.txt,$(1)) | tee $(3)/compare.txt
+endef
+
+# $(call figures_selftest,LABEL,FOLDER) shows that the comparison fails on
+# one figure changed
+define figures_selftest
+	@test -s $(2)/derivative.txt || { echo "$(1)-selftest: run $(1) first"; exit 1; }
+	awk '$$2 == "latency_cycles" && !done {$$3 = $$3 + 1; done = 1} {print}' $(2)/derivative.txt > $(2)/changed.txt
+	@if $(call compare_figures,$(2)/metal_eco.txt,$(2)/changed.txt,$(1)) > $(2)/selftest.log; then \
+	  echo "$(1)-selftest: the comparison passed a changed latency"; exit 1; \
+	else \
+	  grep "FAIL" $(2)/selftest.log; echo "$(1)-selftest: the comparison failed as it must"; \
+	fi
+endef
+
+mem64-figures: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(call figures_run,mem64-figures,$(MEM64_SIM),$(MEM64_FIGURES))
 
 # Show that the comparison fails on one figure changed
 mem64-figures-selftest:
-	@test -s $(MEM64_FIGURES)/mem64.txt || { echo "mem64-figures-selftest: run mem64-figures first"; exit 1; }
-	awk '$$2 == "latency_cycles" && !done {$$3 = $$3 + 1; done = 1} {print}' $(MEM64_FIGURES)/mem64.txt > $(MEM64_FIGURES)/changed.txt
-	@if $(call compare_figures,$(MEM64_FIGURES)/metal_eco.txt,$(MEM64_FIGURES)/changed.txt) > $(MEM64_FIGURES)/selftest.log; then \
-	  echo "mem64-figures-selftest: the comparison passed a changed latency"; exit 1; \
-	else \
-	  grep "FAIL" $(MEM64_FIGURES)/selftest.log; echo "mem64-figures-selftest: the comparison failed as it must"; \
-	fi
+	$(call figures_selftest,mem64-figures,$(MEM64_FIGURES))
 
 # Mutants of the derivative's wrapper
 # Each mutant swaps, drops or ties a half on a copy of the wrapper, and the
@@ -1873,3 +1893,142 @@ mem64-views: $(VIEW_SELECT_TREE)/rtl/files.f
 
 mem64-views-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(MEM64_MAKE) -o $(MEM64_FLOW)/final.odb views-selftest
+
+# Release 1.7 derivative in the compact outline
+# The derivative builds the doubly patched tree at three lanes, as the
+# speed grade does, at 1.0 GHz with the block's constraints, on an outline
+# that comes from the chip's 34,000 um2 slot. It runs in folders of its
+# own, and each target calls make again with its variables, as
+# compact-TARGET.
+COMPACT_DIR = build/compact
+COMPACT_FLOW = $(COMPACT_DIR)/flow
+COMPACT_SETTINGS = flow/settings_compact.tcl
+COMPACT_SIGNOFF_CONFIG = signoff/viu_compact.toml
+COMPACT_THREADS ?= 8
+COMPACT_NETSIM = $(COMPACT_DIR)/netsim
+COMPACT_VIEWS ?= build/views_compact
+
+COMPACT_MAKE = $(MAKE) --no-print-directory LANES=3 SPARES=1 RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	SYNTH_DIR=$(COMPACT_DIR)/synth FLOW_RESULTS=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	FLOW_THREADS=$(COMPACT_THREADS) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/compact \
+	NETSIM_DIR=$(COMPACT_NETSIM) VIEWS=$(COMPACT_VIEWS) VIEWS_RESULTS=$(COMPACT_FLOW) VIEWS_DERIVATIVES= \
+	HOLD_BUFFER_LIMIT=$(COMPACT_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(COMPACT_PLACED_CELL_LIMIT) \
+	SIM_MODELS="$(wildcard $(VIEW_SELECT_TREE)/model/*.v $(VIEW_SELECT_TREE)/model/*.sv)" \
+	SIM_TB="$(wildcard $(VIEW_SELECT_TREE)/tb/*.sv)"
+
+# Run any target of the block on the derivative, as compact-TARGET
+compact-%: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) $*
+
+# Own limits of the measurements, derived in the floorplan document from the
+# derivative's first routed layout
+COMPACT_HOLD_BUFFER_LIMIT = 3400
+COMPACT_PLACED_CELL_LIMIT = 66500
+
+.PHONY: compact-signoff compact-ci compact-equivalence compact-floorplan-selftest compact-spare-selftest \
+	compact-group-slack compact-figures compact-figures-selftest
+
+# Show that the slot's checks fail on a copy over the slot
+# One copy of the floorplan grows the synthesized cells by swapping every
+# one-drive flop for its three-drive kind, which takes the starting
+# utilization over 61%. One widens the die by 2.16 um and heightens it by
+# 1.44 um, which keeps 1.5:1 and takes the die over 34,000 um2.
+COMPACT_SELFTEST = $(COMPACT_FLOW)/selftest/slot
+COMPACT_CHECK = FLOW_SETTINGS=$(COMPACT_SETTINGS) $(CHECK_FLOORPLAN)
+
+# $(call slot_fails,KIND,CASE,MESSAGE) passes only when the check of KIND
+# fails on CASE.def with MESSAGE
+define slot_fails
+	@if CHECK_KIND=$(1) CHECK_DEF=$(COMPACT_SELFTEST)/$(2).def $(COMPACT_CHECK) > $(COMPACT_SELFTEST)/$(2).log 2>&1; then \
+	  echo "compact-floorplan-selftest: the check passed $(2)"; exit 1; \
+	elif grep -q "FAIL.*$(3)" $(COMPACT_SELFTEST)/$(2).log; then \
+	  echo "compact-floorplan-selftest: the check failed on $(2) as it must:"; grep -m 1 "FAIL.*$(3)" $(COMPACT_SELFTEST)/$(2).log; \
+	else \
+	  tail -n 20 $(COMPACT_SELFTEST)/$(2).log; echo "compact-floorplan-selftest: the check failed on $(2) for another reason"; exit 1; \
+	fi
+endef
+
+compact-floorplan-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) place
+	@mkdir -p $(COMPACT_SELFTEST)
+	awk '$$1 == "-" && $$3 == "DFFHQNx1_ASAP7_75t_L" {$$3 = "DFFHQNx3_ASAP7_75t_L"} {print}' \
+	  $(COMPACT_FLOW)/1_floorplan.def > $(COMPACT_SELFTEST)/grown.def
+	$(call slot_fails,floorplan,grown,starting utilization .* over the slot's limit of 61%)
+	awk '/^DIEAREA/ {$$7 = $$7 + 2160; $$8 = $$8 + 1440} {print}' $(COMPACT_FLOW)/5_3_detail.def > $(COMPACT_SELFTEST)/over_slot.def
+	$(call slot_fails,placed,over_slot,over the slot's 34000 um2)
+	@echo "compact-floorplan-selftest: both slot checks failed on their copies"
+
+# Show that each spare check fails on a broken copy of the placed derivative
+compact-spare-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) place
+	$(MAKE) --no-print-directory spare-selftest SPARE_SELFTEST_PLACE=true \
+	  SPARE_FLOW=$(COMPACT_FLOW) SPARE_SETTINGS=$(COMPACT_SETTINGS) SPARE_NAND2_CHANGED=5 SPARE_SELFTEST_SHARE="2.5 3.0"
+
+# Prove the derivative's final netlist equal to the doubly patched RTL
+$(COMPACT_DIR)/final.v: $(COMPACT_FLOW)/final.odb flow/write_netlist.tcl
+	NETLIST_DEF=$(COMPACT_FLOW)/final.def NETLIST_FILE=$@ FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	  $(WRITE_NETLIST) 2>&1 | tee $@.log
+	@test -s $@
+
+compact-equivalence: $(COMPACT_DIR)/final.v $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) -o $(COMPACT_DIR)/final.v equivalence EQUIV_NETLIST=$(COMPACT_DIR)/final.v \
+	  EQUIV_STAGES=$(COMPACT_DIR)/synth/stages EQUIV_DIR=$(COMPACT_DIR)/equivalence
+
+# Time each group of the placed derivative beside the spare base
+compact-group-slack: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) place
+	$(SPARE_MAKE) place
+	@mkdir -p $(COMPACT_FLOW)/reports $(SPARE_FLOW)/reports
+	FLOW_RESULTS=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_THREADS=4 MEASURE_STAGE=5_3_detail \
+	  $(PNR) -exit scripts/group_slack.tcl 2>&1 | tee $(COMPACT_FLOW)/reports/group_slack.log
+	FLOW_RESULTS=$(SPARE_FLOW) FLOW_SETTINGS=$(SPARE_SETTINGS) FLOW_THREADS=4 MEASURE_STAGE=5_3_detail \
+	  $(PNR) -exit scripts/group_slack.tcl 2>&1 | tee $(SPARE_FLOW)/reports/group_slack.log
+	@grep -q "^group_slack: done" $(COMPACT_FLOW)/reports/group_slack.log && grep -q "^group_slack: done" $(SPARE_FLOW)/reports/group_slack.log
+
+# Bench figures against the metal ECO
+# The derivative runs the release 1.4 function, so every figure of every
+# run, the view select and narrow runs included, must equal that of the
+# metal ECO's RTL.
+COMPACT_FIGURES = $(COMPACT_DIR)/figures
+COMPACT_SIM = $(COMPACT_MAKE)
+
+compact-figures: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(call figures_run,compact-figures,$(COMPACT_SIM),$(COMPACT_FIGURES))
+
+compact-figures-selftest:
+	$(call figures_selftest,compact-figures,$(COMPACT_FIGURES))
+
+# Run what CI needs of the derivative
+# The flow runs through placement with the spares, and the floorplan check
+# with the slot's and the spare checks and their self-tests, the early
+# sign-off and the equivalence of the placed netlist run on it.
+compact-ci: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) ci-flow
+	$(MAKE) --no-print-directory compact-floorplan-selftest
+	$(MAKE) --no-print-directory compact-spare-selftest
+	$(COMPACT_MAKE) ci-equivalence
+	$(COMPACT_MAKE) ci-early
+
+# Sign off the derivative and run the project checks on it
+compact-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
+	@failed=""; \
+	$(COMPACT_MAKE) finish || failed="$$failed compact-finish"; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(COMPACT_DIR)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(COMPACT_DIR)/signoff.log || failed="$$failed compact-sign-off"; \
+	$(COMPACT_MAKE) check-floorplan PLACED_DEF=$(COMPACT_FLOW)/final.def || failed="$$failed compact-check-floorplan"; \
+	$(MAKE) --no-print-directory compact-floorplan-selftest || failed="$$failed compact-floorplan-selftest"; \
+	$(MAKE) --no-print-directory compact-spare-selftest || failed="$$failed compact-spare-selftest"; \
+	$(COMPACT_MAKE) measure || failed="$$failed compact-measure"; \
+	$(COMPACT_MAKE) scan-sim NETLIST_DEF=$(COMPACT_FLOW)/final.def || failed="$$failed compact-scan-sim"; \
+	$(COMPACT_MAKE) reset-sim NETLIST_DEF=$(COMPACT_FLOW)/final.def || failed="$$failed compact-reset-sim"; \
+	$(MAKE) --no-print-directory compact-equivalence || failed="$$failed compact-equivalence"; \
+	$(MAKE) --no-print-directory compact-figures compact-figures-selftest || failed="$$failed compact-figures"; \
+	if [ -n "$$failed" ]; then echo "compact-signoff: failed:$$failed"; exit 1; fi; \
+	echo "compact-signoff: every step passed"
+
+# Build and check the derivative's hand-off views
+compact-views: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) -o $(COMPACT_FLOW)/final.odb views
+
+compact-views-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(COMPACT_MAKE) -o $(COMPACT_FLOW)/final.odb views-selftest

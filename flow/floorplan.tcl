@@ -39,12 +39,29 @@ if {[llength $macros] != 8 * $macro_stack} {
 # snapped to whole sites and row pairs, and the die follows from its height.
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set margins [expr {2 * $core_margin}]
-set die_height [expr {($margins * (1 + $core_aspect) + \
-  sqrt(pow($margins * (1 + $core_aspect), 2) - 4 * $core_aspect * ($margins * $margins - $core_target))) / \
-  (2 * $core_aspect)}]
-set rows [expr {2 * int(ceil(($die_height - $margins) / $row_height / 2))}]
+if {![info exists outline_slot_area]} {
+  set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+  set die_height [expr {($margins * (1 + $core_aspect) + \
+    sqrt(pow($margins * (1 + $core_aspect), 2) - 4 * $core_aspect * ($margins * $margins - $core_target))) / \
+    (2 * $core_aspect)}]
+  set rows [expr {2 * int(ceil(($die_height - $margins) / $row_height / 2))}]
+} else {
+  # Size the outline from a slot
+  # A derivative for a given slot takes the largest die of the same rule
+  # within the slot's area: the most row pairs whose die, at the aspect,
+  # stays within it. The starting utilization then follows.
+  set rows [expr {2 * int(floor((sqrt($outline_slot_area / $core_aspect) - $margins) / $row_height / 2))}]
+  while {$rows > 0} {
+    set die_height [expr {$rows * $row_height + $margins}]
+    set die_width [expr {round($die_height * $core_aspect * 1000) / 1000.0}]
+    if {$die_width * $die_height <= $outline_slot_area} {
+      break
+    }
+    incr rows -2
+  }
+  puts [format "floorplan: slot %.0f um2 at %.1f:1 takes %d rows" $outline_slot_area $core_aspect $rows]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + $margins}]
 set die_width [expr {round($die_height * $core_aspect * 1000) / 1000.0}]

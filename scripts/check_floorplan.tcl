@@ -58,6 +58,19 @@ if {abs($die_aspect - $target_aspect) > 0.001} {
 } else {
   pass [format "die %.3f by %.3f um, aspect %.4f" $die_width $die_height $die_aspect]
 }
+
+# Hold a derivative for a slot to the slot's area
+# Such a derivative's outline comes from the slot, and its starting
+# utilization is held to a limit of its own in place of the block's 54%.
+set slot [info exists outline_slot_area]
+if {$slot} {
+  set die_area [expr {$die_width * $die_height}]
+  if {$die_area > $outline_slot_area} {
+    fail [format "die area %.1f um2 is over the slot's %.0f um2" $die_area $outline_slot_area]
+  } else {
+    pass [format "die area %.1f um2 within the slot's %.0f um2" $die_area $outline_slot_area]
+  }
+}
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $target_aspect) > 0.02} {
   fail [format "core is %.2f by %.2f um, aspect %.3f, not %.1f" $core_width $core_height $aspect $target_aspect]
@@ -91,12 +104,26 @@ foreach inst [$block getInsts] {
 # Check the utilization
 # At the floorplan the cells are the synthesized ones, before taps and scan.
 set core_area [expr {$core_width * $core_height}]
-if {$kind eq "floorplan"} {
+if {$kind eq "floorplan" && $slot} {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  if {$utilization > $start_utilization_limit} {
+    fail [format "starting utilization %.1f%%, over the slot's limit of %.0f%%" $utilization $start_utilization_limit]
+  } else {
+    pass [format "starting utilization %.1f%%, within the slot's limit of %.0f%%" $utilization $start_utilization_limit]
+  }
+} elseif {$kind eq "floorplan"} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     fail [format "starting utilization %.1f%%, target %.0f%%" $utilization $target_utilization]
   } else {
     pass [format "starting utilization %.1f%%" $utilization]
+  }
+} elseif {$slot} {
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  if {$utilization > $placed_utilization_limit} {
+    fail [format "placed utilization %.1f%% over %.0f%%" $utilization $placed_utilization_limit]
+  } else {
+    pass [format "placed utilization %.1f%%, at most %.0f%%" $utilization $placed_utilization_limit]
   }
 } else {
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]

@@ -20,10 +20,12 @@ parts=(
     "fast             8  fast-ci SIGNOFF_CORES=8"
     "flow             6  ci-flow ci-equivalence ci-early SIGNOFF_CORES=6"
     "mem64            8  mem64-ci SIGNOFF_CORES=8"
+    "compact          8  compact-ci SIGNOFF_CORES=8"
     "lanes            1  ci-lanes"
     "eco-scales       1  eco-scales eco-scales-selftest"
     "view-select      1  view-select-ci"
     "mem64-bench      1  mem64-figures mem64-figures-selftest mem64-wrapper-mutants mem64-link-selftest"
+    "compact-bench    1  compact-figures compact-figures-selftest"
 )
 
 # Shared inputs, made first and alone
@@ -108,7 +110,16 @@ trap stop INT TERM
 start() {
     local name=$1 log=$logs/$1.log
     echo "make --no-print-directory ${part_args[$name]}" > "$log"
-    timeout --kill-after=60 "$limit" make --no-print-directory ${part_args[$name]} < /dev/null >> "$log" 2>&1 &
+    # The part's shell reports the processor time of its children last, so
+    # that the report can give how many cores the part kept busy.
+    (
+        timeout --kill-after=60 "$limit" make --no-print-directory ${part_args[$name]} < /dev/null >> "$log" 2>&1
+        status=$?
+        times > "$log.times"
+        awk 'NR == 2 {print "ci-cpu", $1, $2}' "$log.times" >> "$log"
+        rm -f "$log.times"
+        exit $status
+    ) &
     pid_part[$!]=$name
     part_start[$name]=$SECONDS
     free=$((free - part_cores[$name]))
@@ -174,11 +185,21 @@ done
 passed=0
 failed=0
 echo
-printf 'ci: %-16s %5s %8s %8s  %s\n' part cores start time result
+# Cores kept busy: the processor time of the part's processes over its time
+busy() {
+    awk -v time="$2" '$1 == "ci-cpu" {
+        total = 0
+        for (field = 2; field <= 3; field++) {split($field, part, "m"); total += part[1] * 60 + part[2]}
+        found = 1
+    } END {if (found && time > 0) printf "%.1f", total / time; else printf "n/a"}' "$1" 2> /dev/null || printf 'n/a'
+}
+
+printf 'ci: %-16s %5s %8s %8s %5s  %s\n' part cores start time busy result
 for line in "${parts[@]}"; do
     read -r name _ <<< "$line"
-    printf 'ci: %-16s %5d %8s %8s  %s\n' "$name" "${part_cores[$name]}" \
-        "$(duration $((part_start[$name] - begin)))" "$(duration "${part_time[$name]}")" "${part_result[$name]}"
+    printf 'ci: %-16s %5d %8s %8s %5s  %s\n' "$name" "${part_cores[$name]}" \
+        "$(duration $((part_start[$name] - begin)))" "$(duration "${part_time[$name]}")" \
+        "$(busy "$logs/$name.log" "${part_time[$name]}")" "${part_result[$name]}"
     if [ "${part_result[$name]}" = PASS ]; then
         passed=$((passed + 1))
     else
