@@ -16,6 +16,23 @@ viu,setup_slack_ns,0.06243
 viu,synth_cells,57547
 viu,timed_endpoints,47574
 viu,wire_length_um,428108
+viu_compact,bench_latency_cycles,14
+viu_compact,bench_pixels_per_lane_cycle,0.9567
+viu_compact,bench_workload_end_ns,4656.5
+viu_compact,bench_workload_start_ns,376.5
+viu_compact,cell_area_um2,10250.5
+viu_compact,core_area_um2,32998
+viu_compact,die_area_um2,33804
+viu_compact,excepted_endpoints,8744
+viu_compact,exceptions,11
+viu_compact,hold_slack_ns,0.010538
+viu_compact,max_delays_ns,1
+viu_compact,period_ns,1
+viu_compact,power_mw,91.4921
+viu_compact,setup_slack_ns,0.05308
+viu_compact,synth_cells,57626
+viu_compact,timed_endpoints,47578
+viu_compact,wire_length_um,440523
 viu_eco,bench_latency_cycles,14
 viu_eco,bench_pixels_per_lane_cycle,0.9567
 viu_eco,bench_workload_end_ns,4656.5
