@@ -454,3 +454,52 @@ they were locked.
        ``viu_metal_eco``, the release 1.4 function.
      - ``make mem64-figures`` (every figure of 21 cases equal) and its
        self-test; the derivative's run record
+
+The plan of release 1.7, the compact outline, had a review of its own with
+findings H1 to H3, all fixed in the plan before the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The plan claimed every target of the block, but the slot's core of
+       32,998 um2 gives a starting utilization of 60.3%, and at 54% the same
+       cells and macros need a die of about 37,700 um2. A floorplan check
+       held to the figure that follows would relax a target without saying
+       so.
+     - high
+     - The compact keeps every target of the block but the starting
+       utilization, whose rule the slot replaces for this derivative alone.
+       The floorplan check holds it to the slot (1.5:1, at most
+       34,000 um2) and to a starting utilization of at most 61%, and the
+       documents give its figure against that rule.
+     - the floorplan check on the compact (60.2%, 33,804 um2) and
+       ``make compact-floorplan-selftest`` (fails on a copy at 61.2% and on
+       one over the slot); the die goal of the ``viu_compact`` sign-off
+   * - H2
+     - The cluster rule gives 50 clusters on the compact, and at the base's
+       19 cells a cluster that is 950 cells, about 1.44% of the placed
+       cells, below the spare check's 1.5%. The base's content rule gives
+       the same counts over 50 clusters.
+     - medium
+     - The compact's cluster content is its own setting, 25 cells a cluster
+       for a share of about 1.9%, the extra cells of the kinds a functional
+       change uses most; the base's content and stage are unchanged.
+     - the spare checks on the compact (1,250 cells, 1.90% of the first
+       routed layout) and ``make compact-spare-selftest``; the bit-for-bit
+       rebuild of releases 1.4 to 1.6 in the release run
+   * - H3
+     - The channel was compared with the 12 um floor of the row rule on the
+       14.3 um of rows between the halos, while the rule measures from
+       macro edge to macro edge.
+     - low
+     - The plan compares the 18.3 um between macro edges with the 12 um
+       floor.
+     - the floorplan step's own stop on a narrow channel and the floorplan
+       check (channels of 18.22 to 18.27 um)

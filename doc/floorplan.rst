@@ -412,6 +412,161 @@ These limits were written before any closure run and stay as they are. A
 later layout of the derivative that misses them is a listed miss.
 ``make mem64-measure`` applies both.
 
+Compact outline (release 1.7)
+-----------------------------
+
+The compact derivative (``viu_compact``) is the release 1.4 function,
+view select included, at ``LANES`` = 3 and 1.0 GHz on eight
+``fakeram_256x128``, for a chip whose floorplan leaves the block a slot of
+at most 34,000 um2, a 1.5:1 rectangle, wide east-west. That is 10% below
+the block's 37,807 um2. It keeps every target of the block except the
+starting utilization: the block's outline follows from 54%, the
+compact's from the slot. At 54% the same cells and macros would need a core
+of about 36,800 um2 and a die of about 37,700 um2, and 54% of the slot's
+core would leave some 6,600 um2 for cells, a quarter below the netlist. The
+block and every other configuration keep 54%. Its flow settings are
+``flow/settings_compact.tcl``.
+
+Outline from the slot
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan step takes the slot's area as its input
+(``outline_slot_area``) in place of the starting utilization, and keeps the
+rest of the block's rule: a 1.08 um pin margin, a core height of an even
+number of 0.27 um rows, a die width of 1.5 times the die height and a core
+width of whole 0.054 um sites. It takes the most row pairs whose die stays
+within the slot:
+
+.. code-block:: text
+
+   548 rows: core height 147.96 um, die 225.18 x 150.12 um = 33,804 um2
+   550 rows: core height 148.50 um, die 225.99 x 150.66 um = 34,048 um2
+
+   core width = floor((225.18 - 2 x 1.08) / 0.054) x 0.054 = 4,130 sites
+              = 223.02 um
+   core area  = 223.02 x 147.96 = 32,998 um2
+
+The starting utilization then follows, and the step reports it: 8,621 um2 of
+synthesized cells and 11,236 um2 of macros over 32,998 um2 give 60.2% (the
+plan estimated about 60.3% from 8,650 um2).
+
+============================== ================= =================
+quantity                       spare base        compact
+============================== ================= =================
+outline rule                   54% starting      34,000 um2 slot
+                               utilization
+synthesized cell area          8,624 um2         8,621 um2
+core width x height            235.98 x 156.60   223.02 x 147.96
+die width x height             238.14 x 158.76   225.18 x 150.12
+die area                       37,807 um2        33,804 um2
+starting utilization           53.7% (rule 54%)  60.2% (limit 61%)
+macro origins in y             56.16 um          47.52 um
+macro channel, edge to edge    21.46 to 21.51 um 18.22 to 18.27 um
+fill strip above the halos     15.52 um          15.52 um
+south band below the halos     53.08 um          44.44 um
+rows outside macros and halos  about 22,370 um2  about 18,410 um2
+placed utilization             57.4%             64.3%
+============================== ================= =================
+
+The floorplan check holds the compact to the slot: the die at 1.5:1 as for
+every build, the die area at most 34,000 um2, and a starting utilization of
+at most 61%, so a netlist that grows by more than about 1% is caught at the
+floorplan rather than at placement. The placed utilization is held to the
+block's ceiling of 70% alone, since the block's floor for it is the 54%
+that the slot replaces; the compact's is 64.3%.
+``make compact-floorplan-selftest`` makes two copies: the floorplan with
+every one-drive flop of the netlist swapped for its three-drive kind, whose
+starting utilization is 61.2%, and the placed layout with the die 2.16 um
+wider and 1.44 um higher, which stays at 1.5:1 and covers 34,456 um2. It
+passes only if the check fails on each, on the utilization and on the slot.
+The compact's utilization is given against this rule everywhere, never as
+meeting the block's 54%.
+
+Macro row, strip and band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheme is the block's on the smaller core, and every figure below
+comes from the same steps, with the objects found by query. The macro row
+is fixed at 8 x (16.72 + 2 x 2) = 149.76 um, so each channel falls from
+about 21.5 um to (223.02 - 149.76) / 4 = 18.3 um between macro edges, well
+above the 12 um floor of the block's row rule, which is measured from macro
+edge to macro edge; 14.3 um of rows remain between the halos. The highest
+macro origin on the 2.16 um grid that leaves 14 um of rows above the halos
+is y = 47.52 um, so the fill strip keeps 15.52 um and the south band falls
+from 53.08 to 44.44 um in height and from 235.98 to 223.02 um in width.
+The south band and the channels take the whole loss of about 3,960 um2 of
+rows and hold the three lanes, the crossbars and the bank arbiter. The flow
+pins keep 45.5 um of the west edge below the macro row, against 54 um,
+for their 260 pins on M4 and M6.
+
+Spare clusters of the compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage and its cluster rule are the base's. On the compact's rows
+it finds:
+
+============ =================== ================
+region       size                clusters
+============ =================== ================
+north strip  223.02 x 17.55 um   10 x 1
+channels     14.15 to 14.20 x    1 x 4 each
+             83.97 um
+south band   223.02 x 46.44 um   12 x 2
+============ =================== ================
+
+That is 50 clusters against the base's 56; the stage reads the north strip
+as a 17.55 um region, as in the base, which gives 10 clusters there. At the
+base's 17 spares and two ties a cluster they would be 950 cells, about
+1.44% of some 66,000 placed cells, below the spare check's floor of 1.5%.
+Deriving the content again by the base's rule gives the same counts, since
+the doubled need of the view select over 50 clusters rounds as over 56. The
+compact's content is therefore a setting of its own, sized for a share of
+about 1.9%, the middle of the 1.5 to 2.5% band; the extra cells are of the
+kinds that a functional change uses most:
+
+============ ============ ============ ===========
+kind         base, each   compact,     compact,
+                          each         in all
+============ ============ ============ ===========
+NAND2x1      3            4            200
+NOR2x1       3            4            200
+INVx1        4            5            250
+AOI22x1      1            2            100
+OAI22x1      1            2            100
+XOR2x1       1            1            50
+BUFx2        1            1            50
+BUFx4f       1            1            50
+SDFHx1       2            3            150
+TIELOx1      2            2            100
+all          19           25           1,250
+============ ============ ============ ===========
+
+The 1,250 cells are 2.01% of the 62,230 cells at placement and 1.90% of
+the 65,894 placed cells of the first routed layout. The base's content and
+stage are unchanged, so releases 1.4 to 1.6 still build bit for bit. The
+spare checks and ``make compact-spare-selftest``, the base's self-test on
+the compact's placed layout, pass on it.
+
+Limits of the compact's measurements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact's limits are derived by the four-lane derivative's rule from
+its first routed layout (commit 61b4dd5, final DEF SHA-256
+``d8ab1b7c7a812444...``), which measured 2,967 hold buffers and 65,894
+placed cells:
+
+* hold buffers: the groups whose cause the compact keeps, 1,872 behind
+  input ports (the minimum input delay of 0) and 705 on scan links between
+  leaves, plus release 1.1's allowance of 738 for the rest, 3,315, rounded
+  up to 3,400,
+* placed cells: 65,894 less 2,967 hold buffers plus 3,400, 66,327, rounded
+  up to 66,500.
+
+These limits were written before any closure run and stay as they are. A
+later layout of the compact that misses them is a listed miss.
+``make compact-measure`` applies both. ``make compact-TARGET`` runs any
+target of the block on the compact in build/compact.
+
 Building and checking
 ---------------------
 
@@ -436,4 +591,6 @@ fails on the die's aspect. Further copies move a macro 1.08 um off the
 origin grid and flip a macro, and on the memory derivative swap the two
 halves of a bank, and the self-test passes only if the check fails on
 each. The memory derivative runs every target with the prefix ``mem64-``
-in build/mem64.
+in build/mem64, and the compact outline with the prefix ``compact-`` in
+build/compact, where the check adds the slot's rule and
+``make compact-floorplan-selftest`` its two copies.

@@ -633,6 +633,43 @@ model ORs each write into the old word.
 same names and checks as those of ``viu``, except that the netlist check
 counts sixteen ``fakeram_256x64`` instances.
 
+Release 1.7: the compact outline
+--------------------------------
+
+``viu_compact`` is the function of release 1.4, view select included, at
+``LANES`` = 3 and 1.0 GHz on eight ``fakeram_256x128``, for a chip whose
+floorplan leaves the block a slot of at most 34,000 um2 at 1.5:1. Its
+ports, beat formats, clocks, modes, port budgets and scan ports are those
+of ``viu``, so the interface description and the notes above hold for it.
+The outline and the pin places differ:
+
+==================================== ============================ ==============================
+item                                 ``viu_spare`` (release 1.4)  ``viu_compact``
+==================================== ============================ ==============================
+die                                  238.14 x 158.76 um,          225.18 x 150.12 um,
+                                     37,807 um2                   33,804 um2
+core, inside a 1.08 um margin        235.98 x 156.60 um           223.02 x 147.96 um
+starting utilization                 53.7%, by the 54% rule       60.2%, from the slot
+flow pins, west edge                 below the macro row, about   below the macro row, about
+                                     54 um of the edge            45.5 um of the edge
+output pins, east edge               beside the south band        beside the south band
+fill pins, north edge                west and east halves         west and east halves
+power of the block at SS             91.27 mW                     91.49 mW
+static drop, worst rail              1.39%                        1.41% (1.5 to 1.7% projected)
+==================================== ============================ ==============================
+
+Take the exact outline and pin places from its abstract
+(``make compact-views`` in ``build/views_compact``). The die stays within
+the slot with 196 um2 to spare, so the slot holds it with its pin margin
+and no more; keep the chip's own halo around the slot. The drop of 1.41%
+leaves your grid above the M9 pins about 1.6% of the supply, as for the
+spare base. The figures rest on the typical-only macro model and are
+estimates.
+
+``make compact-TARGET`` runs any target of the block on the derivative in
+``build/compact``. ``make compact-views`` builds its hand-off views with
+the same names and checks as those of ``viu``.
+
 What was not checked
 --------------------
 

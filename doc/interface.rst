@@ -15,9 +15,11 @@ Ports
 The parameter ``LANES`` (3 or 4) is fixed when the block is built. The ports
 are the same for both values.
 
-The memory derivative ``viu_mem64`` of release 1.6 has this interface
-unchanged. Its ports, their timing and the block's behaviour at them are
-as described here.
+The memory derivative ``viu_mem64`` of release 1.6 and the compact
+outline ``viu_compact`` of release 1.7 have this interface unchanged.
+Their ports, their timing and the block's behaviour at them are as
+described here; only the compact's pin places differ, along the same
+edges of a smaller die (integration notes, release 1.7).
 
 ===================== === ===== ========= ===== ============== =================================================
 port                  dir width clock     edge  budget in func meaning

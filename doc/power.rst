@@ -211,3 +211,23 @@ the block's power, while each macro draws its current through its own grid
 of M5 and M8 straps. A 256x64 takes about 6.9 mW against 8.9 mW for a
 256x128, and the worst drop, now at a macro, is lower by about that ratio.
 These figures rest on the typical-only macro model and are estimates.
+
+Compact outline
+---------------
+
+The compact outline (``viu_compact``) keeps the block's cells, macros and
+clocks in a core of 32,998 um2, 10.7% smaller than the spare base's
+36,954 um2. The power grid keeps the block's strap widths and pitches, which
+the grid script finds by query, so the smaller core holds fewer straps and
+each carries more current. The power was projected at the spare base's,
+about 91 mW at SS, and the worst static drop, scaled with the current per
+strap, at about 1.5 to 1.7% on each rail against the base's 1.39%, within
+the limit of 3%.
+
+The sign-off of the compact's layout gives 91.49 mW, 0.22 mW above the
+spare base, and a worst static drop of 1.04% on VDD (6.57 mV) and 1.41% on
+VSS (8.89 mV). Both rails stay under the projection. The worst VSS point
+lies at the top of the second channel, the worst VDD point in the band just
+below the macros. These figures rest on the typical-only macro model and
+are estimates; the run record of the compact derivative compares them with
+the base's.

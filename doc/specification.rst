@@ -509,6 +509,35 @@ sustained rate, workload run     0.957 pixels per lane per cycle at each
 
 The measured figures are in the run record of the memory derivative.
 
+Compact outline
+---------------
+
+Release 1.7 adds ``viu_compact`` for a chip whose floorplan leaves the
+block a slot of at most 34,000 um2, a 1.5:1 rectangle, wide east-west,
+10% below the block's 37,807 um2. It computes the release 1.4 function,
+view select included, at ``LANES`` = 3 and 1.0 GHz on eight
+``fakeram_256x128``, from the same sources as ``viu_metal_eco``, with no
+new RTL and no patch set. It carries spare clusters placed by the stage and
+rule of release 1.4, with a content of its own (floorplan document,
+section Compact outline). The interface is unchanged.
+
+Every target of this specification holds for it except the starting
+utilization. The block's outline follows from a starting utilization of
+54%; the compact's follows from the slot, and its starting utilization is
+whatever the slot leaves, held to at most 61%. The block and every other
+configuration keep 54%.
+
+Its sign-off configuration (``signoff/viu_compact.toml``) holds it to the
+block's clocks, modes, port budgets and crossing bounds, 6 mW for each
+``fakeram_256x128``, at most 100,000 synthesized cells, a static drop of
+3% on each rail, signals up to M7, a sustained rate of at least 0.8 pixels
+per lane per cycle, a conflict-free latency of at most 16 cycles, and a die
+of at most 34,000 um2. Each bench run uses the locked testbench with the
+two released bench patches at 1.0 GHz, and every latency and rate figure,
+the view select runs included, must equal that of ``viu_metal_eco`` (14
+cycles, 0.957). The measured figures are in the run record of the compact
+derivative.
+
 RTL freeze
 ----------
 

@@ -835,3 +835,19 @@ changes no output.
 ``make mem64-link-selftest`` synthesizes a copy of the derivative's file
 list with the block's wrapper on the derivative's kit. It passes only if
 synthesis fails to link ``fakeram_256x128``.
+
+Compact outline runs
+--------------------
+
+The compact outline (``viu_compact``) runs the locked testbench with both
+bench patches at 1.0 GHz, as the metal ECO does, on the same sources as the
+metal ECO's RTL, laid out in a smaller outline. Its sign-off configuration
+lists the same twelve runs. ``make compact-figures`` runs the same 21 cases
+as ``make mem64-figures`` on the compact's sources and on the metal ECO's
+and passes only if every one of the 27 figures is equal on both sides, and
+``make compact-figures-selftest`` raises one latency of a copy by a cycle
+and passes only if the comparison then fails. Both sides build the same
+RTL, so the comparison shows that the compact's make calls and bench set-up
+give the released figures; the layout is held to that RTL by the
+equivalence of its final netlist, by the sign-off's gate-level runs and
+by the scan shift and reset simulations of the final netlist.
