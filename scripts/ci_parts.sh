@@ -8,19 +8,24 @@ cd "$(dirname "$0")/.."
 # Each part is one make call, and no two parts may write the same build
 # folder. A part starts once its cores are free, in the order below: the
 # longest first, so that the short simulator parts fill the gaps at the end.
-# The layout parts keep the flow's own thread counts, because a layout repeats
-# only at a fixed count. The sign-off command gets the part's cores.
+# A part's cores are about what it keeps busy over its run, which the busy
+# column of the report gives: the layout parts kept 2.1 to 3.2 cores busy
+# when each held 8, so they hold 4 now and run side by side. The layout
+# parts keep the flow's own thread count of 8, because a layout repeats
+# only at a fixed count and CI then places exactly what the release run
+# places, so during a placement a part briefly runs more threads than it
+# holds. The sign-off command gets the part's cores.
 parts=(
-    "lanes4           8  lanes4-ci SIGNOFF_CORES=8"
+    "lanes4           4  lanes4-ci SIGNOFF_CORES=4"
     "eco-bench        4  ci-eco-bench SIGNOFF_CORES=4"
     "bench            4  ci-bench SIGNOFF_CORES=4"
     "formal-selftest  3  formal-selftest"
-    "spare            8  spare-ci SIGNOFF_CORES=8"
+    "spare            4  spare-ci SIGNOFF_CORES=4"
     "formal           3  formal"
-    "fast             8  fast-ci SIGNOFF_CORES=8"
-    "flow             6  ci-flow ci-equivalence ci-early SIGNOFF_CORES=6"
-    "mem64            8  mem64-ci SIGNOFF_CORES=8"
-    "compact          8  compact-ci SIGNOFF_CORES=8"
+    "fast             4  fast-ci SIGNOFF_CORES=4"
+    "flow             4  ci-flow ci-equivalence ci-early SIGNOFF_CORES=4"
+    "mem64            4  mem64-ci SIGNOFF_CORES=4"
+    "compact          4  compact-ci SIGNOFF_CORES=4"
     "lanes            1  ci-lanes"
     "eco-scales       1  eco-scales eco-scales-selftest"
     "view-select      1  view-select-ci"
