@@ -7,6 +7,128 @@ flat ASAP7 block at 1.0 GHz with eight ``fakeram_256x128`` memories and
 beside those of the releases before it, and one ``make signoff`` rebuilds
 and signs off every configuration. The newest release comes first.
 
+Release 1.7: the compact outline
+--------------------------------
+
+.. image:: ../runs/compact_final.png
+   :width: 480
+   :alt: final layout of the compact derivative in its 33,804 um2 outline
+
+``viu_compact`` is the release 1.4 function, view select included, at
+``LANES`` = 3 and 1.0 GHz on eight ``fakeram_256x128``, for a chip whose
+floorplan leaves the block a slot of at most 34,000 um2 at 1.5:1. Its
+outline comes from the slot, not from a starting utilization: 548 rows,
+a die of 225.18 x 150.12 um (33,804 um2), 10.6% smaller than the block's.
+Its starting utilization, 60.2%, is held to the slot's limit of at most
+61%, which replaces the block's 54% rule for it alone; every other target
+of the block holds. The scheme is the block's on the smaller core: macro
+origins at y = 47.52 um, channels of 18.3 um between macro edges, a 15.52
+um fill strip and a 44.44 um south band. The interface is the block's.
+``make compact-TARGET`` runs any target of the block on it in
+``build/compact``. The picture is its final layout
+(``make compact-picture-final``).
+
+Its targets against the spare base and the metal ECO of release 1.4.
+Timing, power and drop are at SS, hold at FF, and the drop is given for VDD
+and VSS. The figures come from the sign-off runs and make targets of the
+release run at commit 2f024d8, whose layout of the compact is bit for
+bit its first routed layout of commit 61b4dd5 (see the release record and
+the compact's run record in runs/):
+
+========================= ============== ================== ================== ================== =========================
+target                    limit          spare base         metal ECO          compact            run
+========================= ============== ================== ================== ================== =========================
+setup at SS, mode func    met            +20.2 ps           +21.0 ps           +53.1 ps           sign-off slack
+hold at FF                met            +7.9 ps            +7.9 ps            +10.5 ps           sign-off slack
+scan shift setup at SS    met            +336.0 ps          +336.0 ps          +339.6 ps          sign-off slack
+synthesized cells         1.5 x plan     57,598             57,626             57,626             sign-off size
+placed cells              own limit      66,226 (66,500)    66,226 (66,500)    65,894 (66,500)    make compact-measure
+hold buffers              own limit      3,899 (3,900)      3,899 (3,900)      2,967 (3,400)      make compact-measure
+spare cells               1.5 to 2.5%    1,064, 1.61%       1,064, 138 used    1,250, 1.90%       compact-check-floorplan
+outline, 1.5:1            own limit      37,807 um2         37,807 um2         33,804 um2         sign-off goals
+                                         (38,000)           (38,000)           (34,000)
+starting utilization      own rule       53.7% (54%)        53.7% (54%)        60.2% (at most     compact-check-floorplan
+                                                                               61%)
+static IR drop            3% a rail      1.39%, 1.29%       1.39%, 1.29%       1.04%, 1.41%       sign-off ir
+power                     no limit       91.27 mW           91.33 mW           91.49 mW           sign-off power
+latency, conflict-free    16 cycles      14 cycles          14 cycles          14 cycles          sign-off bench
+rate, W = 128             at least 0.8   0.957              0.957              0.957              sign-off goals
+view select runs          as metal ECO   not run            14 cycles, 0.957   14 cycles, 0.957   make compact-figures
+coverage, lines, branches 90%            100%, 99.7%        100%, 99.7%        100%, 99.7%        sign-off coverage
+mutants, general, control 85%, 70%       93.3%, 85%         93.3%, 85%         93.3%, 85%         sign-off mutants
+DRC and LVS               clean          clean              clean              clean              sign-off drc, lvs
+sign-off                  SIGNOFF PASS   SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS       sign-off
+========================= ============== ================== ================== ================== =========================
+
+What changed for it:
+
+* The floorplan step takes a slot's area in place of the starting
+  utilization where a configuration's settings give one, and keeps the
+  rest of the block's rule. With no slot every script computes as before,
+  so the layouts of releases 1.1 to 1.6 stay bit for bit.
+* The floorplan check holds a configuration with a slot to the slot's area
+  and to its own starting utilization limit, and
+  ``make compact-floorplan-selftest`` shows it failing on a copy at 61.2%
+  and on one over the slot.
+* The compact's spare clusters have a content of their own, 25 cells a
+  cluster (50 clusters, 1,250 cells, 1.90% of the placed cells), and the
+  base's spare self-test runs on it as ``make compact-spare-selftest``.
+* The timing plan compared the placed compact with the spare base before
+  the first routed run; six groups moved by more than 15 ps, each traced
+  to its paths (run record). The macro address group gained 120 ps.
+* The first routed layout signed off, so it is the adopted one. Its limits
+  of 3,400 hold buffers and 66,500 placed cells were derived from it and
+  written into the floorplan document before any further run.
+* Every bench figure equals the metal ECO's (27 figures of 21 runs, the
+  view select and narrow runs included).
+* CI adds the compact's flow part and its figure part, reports the cores
+  each part keeps busy, and now holds 4 cores for each layout part.
+
+Release run of 1.7
+~~~~~~~~~~~~~~~~~~
+
+The block is signed off at release 1.7, which adds ``viu_compact`` beside
+releases 1.1 to 1.6. One ``make signoff`` at commit 2f024d8, in a clean
+checkout with the lock beside it and ``build/`` empty, rebuilt all eight
+layouts from the RTL to the merged GDS, signed each off and ran the
+project's own checks on each, in two streams side by side, in 1 hour 48
+minutes: release 1.1, its curve scale ECO, the four-lane derivative and the
+memory derivative in one stream, and the spare-cell base, its view select
+metal-only ECO, the speed grade and the compact outline in the other. All
+eight runs ended in ``SIGNOFF PASS`` with nothing pending, and every
+project check passed on all eight layouts. ``make views views-selftest``
+then built and checked the hand-off views of releases 1.2 to 1.7 in 5
+minutes. Every final DEF is bit for bit that of its recorded run, the
+compact's that of its first routed layout (see the release record in
+runs/). Memory, sampled every 10 seconds, peaked at 41.3 GB in use, with
+16.4 GB in the largest process.
+
+CI adds two parts for the compact: its flow through placement with the
+floorplan, slot and spare checks and self-tests, the equivalence of its
+placed netlist and its early sign-off, and the figure comparison with the
+metal ECO. With them, and the five layout parts holding 8 cores each, CI on
+a clean clone of commit 823e037 took 24 minutes 18 seconds, because the
+layout parts ran one after another while each kept only 2 to 3 cores busy
+(the report's new busy column). They now hold 4 cores each and run side
+by side with the bench parts: on a clean clone of commit 2f024d8, with
+nothing else running, ``.ci/run`` took 16 minutes 34 seconds, all 15 parts
+passing (table in the release record).
+
+Open on release 1.7, none of it pending at sign-off:
+
+* Detailed routing of the compact started on a global route with 25 gcell
+  edges over the router's 25% reserve (30 after the repair), where the
+  spare base's had 22, not with none; no run stopped after global routing
+  to read the map first. The edges lie on the macro pin edges, over the
+  macros and at the foot of channel 2, and detailed routing closed with
+  no violation.
+* The static drop, 1.04% on VDD and 1.41% on VSS, is under the projected
+  1.5 to 1.7%; why VDD fell and VSS rose against the base's was not
+  traced. Both figures rest on the typical-only macro model.
+* The compact holds 932 fewer hold buffers than the spare base, traced to
+  the hold buffer report's groups only.
+* The compact's spare clusters have not been used by an ECO.
+
 Release 1.6: the memory derivative on 256x64 macros
 ---------------------------------------------------
 

@@ -56,6 +56,9 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `mem64`_ placement       placement     +87.9 ps  0         n/a      not routed not run    21,191 um2 (57%)
 `mem64`_ routed          sign-off      +53.6 ps  0         +6.8 ps  0          0          21,646 um2 (59%)
 `release_1_6`_           sign-off      +53.6 ps  0         +6.8 ps  0          0          21,646 um2 (59%)
+`compact`_ placement     placement     +83.7 ps  0         n/a      not routed not run    21,219 um2 (64%)
+`compact`_ routed        sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
+`release_1_7`_           sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -82,13 +85,19 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_5: release_1_5.rst
 .. _mem64: mem64.rst
 .. _release_1_6: release_1_6.rst
+.. _compact: compact.rst
+.. _release_1_7: release_1_7.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
 clocks and placement parasitics, and hold is not judged before the clock
 tree. The sign-off rows come from whole sign-off runs with extracted
 parasitics; their area is the cell area with the macros (11,236 um2) and
-the utilization the sign-off command reports. The ECO trial row is the ECO
+the utilization the sign-off command reports. For the compact, the
+overflow is the router's count of gcell edges over the layer capacity less
+its 25% reserve after the repair in the route stage (the spare base's
+route stage counted 21 the same way), and its utilization is against its
+own smaller core. The ECO trial row is the ECO
 stage's own extraction. The DRC column counts the markers in rules that
 stock blocks do not break, on the windows that the deck samples. DRC did
 not run between the loss of the cell GDS and the rebuild on a new machine.
@@ -133,12 +142,23 @@ first placement, the adopted placement after the synthesis aim and the
 placement margin, both timed by group at 1.0 and 1.1 GHz, and the sign-off
 run of its first routed layout, which is the adopted one. ``release_1_5``
 is the one release run of all six configurations, with the four sets of
-views; its row is the grade's.
+views; its row is the grade's. ``mem64`` records the 256x64 derivative's
+timing plan and the sign-off run of its first routed layout, and
+``release_1_6`` the release run of all seven configurations; its row is
+that derivative's. ``compact`` records the compact outline of release 1.7:
+its placement timed by group beside the spare base's (ideal clocks), its
+global route and congestion picture, and the sign-off run of its first
+routed layout, which is the adopted one. ``release_1_7`` is the release run
+of all eight configurations, with the six sets of views; its row is the
+compact's.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole
 sign-off run of each configuration, written by ``signoff run --record``. ``final_picture.png`` is
 drawn by ``make picture-final``, ``fast_final.png``, the speed grade's
-final layout, by ``make fast-picture-final``, and ``mem64_final.png``, the
-memory derivative's, by ``make mem64-picture-final``.
+final layout, by ``make fast-picture-final``, ``mem64_final.png``, the
+memory derivative's, by ``make mem64-picture-final``, and
+``compact_final.png``, the compact's, by ``make compact-picture-final``.
+``compact_congestion.png`` is drawn by ``scripts/draw_congestion.py`` from
+the compact's route-stage DEF, guides and congestion report.

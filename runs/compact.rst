@@ -68,6 +68,24 @@ The worst path of each group in the compact's placement::
     crossings                  right_fifo.read_gray[3] -> right_fifo.read_crossing.first[3]
     FIFO words                 left_fifo.slot[2].word[128] -> window.image_window[0].fill_allowed
 
+And in the spare base's::
+
+    occlusion weights          lanes[2].occlusion.curve_left_g1[2] -> lanes[2].occlusion.weight_left_g2[15]
+    occlusion lookups          ingress.group_flow[63] -> lanes[0].occlusion.curve_right_g1[0]
+    address unit               ingress.group_frac[6] -> lanes[0].address.left_x_high[19]
+    blend unit                 lanes[0].blend.remainder_g3[0] -> lanes[0].blend.remainder_a[16]
+    ingress                    flow_tuser -> ingress.row_rest[6]
+    macro read data            tile[0].tile_bank.sram.macro/rd_out[112] -> lanes[0].crossbar...column_taps[1].value[0]
+    crossbar taps              lanes[2].crossbar.select_r[13] -> lanes[2].crossbar...column_taps[0].value[15]
+    macro address and enables  arbiter.busy[7] -> tile[7].tile_bank.sram.macro/addr_in[0]
+    macro write data           tile[2].tile_bank.head -> tile[2].tile_bank.sram.macro/wd_in[28]
+    output TREADY              out_tready -> output_stage.read_pointer[1]
+    output stream              port_reset_sync.second -> out_tvalid
+    flow stream                flow_tuser -> ingress.row_rest[6]
+    fill streams               fill_left_tvalid -> left_fifo.ready
+    crossings                  left_fifo.read_gray[2] -> left_fifo.read_crossing.first[2]
+    FIFO words                 right_fifo.slot[7].word[128] -> window.image_window[1].fill_allowed
+
 The logic groups moved by 12 ps at most, with both signs, and the whole
 block gained 4.6 ps. Six groups moved by more than 15 ps. Each was read
 from its worst paths on both placements (``report_checks`` with
@@ -88,9 +106,10 @@ well as from the outline:
   through a 19-load rebuffer to ``ingress.row_rest[6]``, 844.5 ps. In the
   compact that path is no longer the worst; the worst is ``flow_tvalid`` to
   ``ingress.ready``, 825.7 ps, with the port buffer at (9.1, 27.5) um and
-  the ready register at (67.4, 37.8) um, 16 um lower than the base's
-  (81.5, 60.2) um. The flow pins sit on the 45.5 um of the west edge below
-  the macro row, and the ingress moved down with the lower band.
+  the ready register at (67.4, 37.8) um, 22 um lower than the base's
+  (81.5, 60.2) um. The flow pins sit on the west edge from y = 1.08 to
+  45.52 um, below the macro row's halos, and the ingress moved down with
+  the lower band.
 * Macro write data lost 31.1 ps. The head register that selects a bank's
   128 write-data words drives them through a tree of five buffer levels
   with 16 to 28 loads each. ``tile[7].head`` sits in the north strip at
@@ -131,10 +150,12 @@ global route                    spare base     compact
 placed, LEF views only          6 edges        21 edges
 route stage, first pass         22 edges       25 edges
 route stage, after the repair   21 edges       30 edges
-tightest area                   101% (placed)  106%
+tightest area, placed           101%           107%
+tightest area, after the repair 102%           106%
+share of the die above 100%     0.0%           0.1%
 gcells above 90% (picture)      3,916 of       4,209 of
                                 116,622        104,544
-wire length, after the repair   not compared   440,523 um
+routed wire length (sign-off)   424,375 um     440,523 um
 =============================== ============== ==============
 
 The router's report places the compact's edges over the reserve at the
@@ -164,8 +185,9 @@ violation in 4 s, and the ECO's reroute closed likewise.
 First routed layout
 -------------------
 
-The clock tree stage delayed the write data of the banks as in the base,
-the hold repair after the tree and in routing added the hold buffers, and
+The clock tree stage delayed the write data of the banks with 114 buffers
+ahead of their clock gates, as the base's late write-data clocking does,
+the hold repairs after the tree and in routing added the hold buffers, and
 the ECO stage added or changed 169 cells and rerouted 326 nets, ending at
 +10.99 ps of hold and +48.30 ps of setup on its own extraction.
 ``signoff run signoff/viu_compact.toml`` on it passed every check but the
@@ -198,13 +220,14 @@ The ``out_tready`` path
 
 In the spare base the limiting setup path is ``out_tready`` to
 ``out_tlast`` with four hold buffers from the repair after the clock tree.
-In the compact it does not limit: the worst setup path is the ingress path above. ``make
-compact-path-report PATH_FROM=out_tready
+In the compact it does not limit: the worst setup path is the ingress
+path above. ``make compact-path-report PATH_FROM=out_tready
 PATH_TO='output_stage.out_tlast$$_DFFE_PP_/D'`` at SS and FF on the final
-layout gives +105.9 ps of setup and +24.5 ps of hold, with one hold
-buffer (31.5 ps at SS), ``hold8512``, which the first DEF to hold is that
-of the route stage, not that of the clock tree stage. The repair after the
-tree put no buffer on this path, so there was nothing to correct there.
+layout gives +105.9 ps of setup and +24.5 ps of hold (the report's own
+extraction), with one hold buffer (31.5 ps at SS), ``hold8512``, which
+first appears in the route stage's DEF and not in the clock tree stage's.
+The repair after the tree put no buffer on this path, so there was no
+cause there to correct.
 
 Power and drop against the projection
 -------------------------------------
@@ -251,7 +274,7 @@ spare cells                 1,064, 1.61%   1,064, 138     1,250, 1.90%   check-f
                                            used
 power                       91.27 mW       91.33 mW       91.49 mW       sign-off power
 static drop, VDD and VSS    1.39%, 1.29%   1.39%, 1.29%   1.04%, 1.41%   sign-off ir
-wire length                 not compared   not compared   440,523 um     sign-off
+wire length                 424,375 um     430,553 um     440,523 um     sign-off
 =========================== ============== ============== ============== ===============
 
 The compact holds 932 fewer hold buffers than the base. By the groups of
@@ -271,17 +294,17 @@ patches at 1.0 GHz, and compares every figure that they print. All 27
 figures are equal, and ``make compact-figures-selftest`` shows the
 comparison failing on a latency changed by one.
 
-=================================== ============ ============
-case: figures                       metal ECO    compact
-=================================== ============ ============
-workload: rate, latency             0.9567, 14   0.9567, 14
-workload: start and end, ns         379.5, 4659.5 379.5, 4659.5
-latency, conflict, edges, strips    14 each      14 each
-view select 1, 2, 3: workload       0.9567, 14   0.9567, 14
-view select 1, 2, 3: latency        14           14
-narrow, W = 64: rate, latency       0.9161, 14   0.9161, 14
-narrow, W = 48: rate, latency       0.7541, 13   0.7541, 13
-=================================== ============ ============
+=================================== ============== ==============
+case: figures                       metal ECO      compact
+=================================== ============== ==============
+workload: rate, latency             0.9567, 14     0.9567, 14
+workload: start and end, ns         379.5, 4659.5  379.5, 4659.5
+latency, conflict, edges, strips    14 each        14 each
+view select 1, 2, 3: workload       0.9567, 14     0.9567, 14
+view select 1, 2, 3: latency        14             14
+narrow, W = 64: rate, latency       0.9161, 14     0.9161, 14
+narrow, W = 48: rate, latency       0.7541, 13     0.7541, 13
+=================================== ============== ==============
 
 The other eight cases (``weights``, ``random``, the three reset runs,
 ``scale``, ``view_select`` and ``apply_drained``) print no figure and passed
@@ -303,5 +326,7 @@ What was not checked
   was not traced beyond the group counts.
 * Why the drop fell on VDD and rose on VSS against the base was not
   traced.
+* The compact's routed wire is 3.8% longer than the base's (440,523
+  against 424,375 um) in a die 10.6% smaller; the cause was not traced.
 * The drop and the power rest on the typical-only macro model.
 * The compact's spare clusters have not been used by an ECO.
