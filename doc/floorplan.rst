@@ -496,8 +496,9 @@ is y = 47.52 um, so the fill strip keeps 15.52 um and the south band falls
 from 53.08 to 44.44 um in height and from 235.98 to 223.02 um in width.
 The south band and the channels take the whole loss of about 3,960 um2 of
 rows and hold the three lanes, the crossbars and the bank arbiter. The flow
-pins keep 45.5 um of the west edge below the macro row, against 54 um,
-for their 260 pins on M4 and M6.
+pins keep the west edge from y = 1.08 to 45.52 um, below the macro row's
+halos, against 1.08 to 54.16 um in the base, for their 260 pins on M4 and
+M6.
 
 Spare clusters of the compact
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

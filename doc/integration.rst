@@ -650,8 +650,8 @@ die                                  238.14 x 158.76 um,          225.18 x 150.1
                                      37,807 um2                   33,804 um2
 core, inside a 1.08 um margin        235.98 x 156.60 um           223.02 x 147.96 um
 starting utilization                 53.7%, by the 54% rule       60.2%, from the slot
-flow pins, west edge                 below the macro row, about   below the macro row, about
-                                     54 um of the edge            45.5 um of the edge
+flow pins, west edge                 y = 1.08 to 54.16 um, below  y = 1.08 to 45.52 um, below
+                                     the macro row                the macro row
 output pins, east edge               beside the south band        beside the south band
 fill pins, north edge                west and east halves         west and east halves
 power of the block at SS             91.27 mW                     91.49 mW
