@@ -518,9 +518,11 @@ cycle count.
 
 The proof fails when an engine leaves it undecided. ``make formal`` runs it
 after the proof for mutant 102, in 5 minutes with three processes. ``make
-formal-selftest`` runs it on a mutant that sets the close flag of every
-group and must fail, which it does at step 7, where G holds a group with
-pixels and the close flag.
+formal-selftest`` runs the two proofs without the cover on a mutant that
+sets the close flag of every group and must fail, which it does at step 7,
+where G holds a group with pixels and the close flag. The cover shows only
+that the proof of mutant 22 is not vacuous, and on this mutant it would
+search to its full depth for 11 minutes.
 
 The derivative's mutants were applied to the sign-off command's own compiled
 bench (``+signoff_mutant=N``), and 96 and 100 changed only cycle counts (by

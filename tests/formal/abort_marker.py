@@ -171,8 +171,15 @@ def main():
     (build / f"{NAME}.sby").write_text("\n".join(job) + "\n")
 
     # Run the engines
-    print(f"{NAME}: proving with smtbmc yices and abc pdr, covering with smtbmc yices")
-    result = subprocess.run(["sby", "-j", "3", "-f", f"{NAME}.sby"], cwd=build, capture_output=True, text=True)
+    # The close-all mutant runs the two proofs alone. Its assertion fails at
+    # once, while the cover search, which only shows that the proof of
+    # mutant 22 is not vacuous, would run to its full depth.
+    tasks = ["smt", "pdr", "reach"] if arguments.mutant == "22" else ["smt", "pdr"]
+    if "reach" in tasks:
+        print(f"{NAME}: proving with smtbmc yices and abc pdr, covering with smtbmc yices")
+    else:
+        print(f"{NAME}: proving with smtbmc yices and abc pdr, without the cover")
+    result = subprocess.run(["sby", "-j", "3", "-f", f"{NAME}.sby", *tasks], cwd=build, capture_output=True, text=True)
     (build / "sby.log").write_text(result.stdout + result.stderr)
     for line in result.stdout.splitlines():
         if "Assert failed" in line or "Reached cover" in line or "Unreached cover" in line:
@@ -180,7 +187,7 @@ def main():
     verdicts = [line for line in result.stdout.splitlines() if "DONE" in line]
     for line in verdicts:
         print(f"{NAME}:", line.split("] ", 1)[-1], line.split("[", 1)[-1].split("]")[0])
-    if result.returncode != 0 or len(verdicts) != 3 or not all("PASS" in line for line in verdicts):
+    if result.returncode != 0 or len(verdicts) != len(tasks) or not all("PASS" in line for line in verdicts):
         print(f"{NAME}: FAIL")
         sys.exit(1)
     print(f"{NAME}: PASS")
