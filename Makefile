@@ -1092,7 +1092,7 @@ LANES4_MAKE = $(MAKE) --no-print-directory LANES=4 RTL_LIST=$(ECO_TREE)/rtl/file
 	HOLD_BUFFER_LIMIT=$(LANES4_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(LANES4_PLACED_CELL_LIMIT) \
 	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
 
-.PHONY: lanes4-signoff lanes4-ci lanes4-narrow lanes4-narrow-selftest lanes4-views lanes4-views-selftest
+.PHONY: lanes4-signoff lanes4-ci lanes4-ci-layout lanes4-ci-bench lanes4-narrow lanes4-narrow-selftest lanes4-views lanes4-views-selftest
 
 # Run any target of the block on the derivative, as lanes4-TARGET
 lanes4-%: $(ECO_TREE)/rtl/files.f
@@ -1176,13 +1176,18 @@ lanes4-narrow-seeds-selftest: $(ECO_TREE)/rtl/files.f
 	fi
 
 # Run what CI needs of the derivative
-lanes4-ci: $(ECO_TREE)/rtl/files.f
+# CI runs the layout half and the bench half as two parts side by side.
+lanes4-ci: lanes4-ci-layout lanes4-ci-bench
+
+lanes4-ci-layout: $(ECO_TREE)/rtl/files.f
 	$(LANES4_MAKE) ci-flow
 	$(LANES4_MAKE) ci-equivalence
 	$(LANES4_MAKE) ci-early
-	$(LANES4_MAKE) ci-bench
 	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest lanes4-narrow-seeds \
 	  lanes4-narrow-seeds-selftest eco-narrow
+
+lanes4-ci-bench: $(ECO_TREE)/rtl/files.f
+	$(LANES4_MAKE) ci-bench
 
 # Sign off the derivative and run the project checks on it
 lanes4-signoff: $(ECO_TREE)/rtl/files.f

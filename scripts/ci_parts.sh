@@ -7,25 +7,26 @@ cd "$(dirname "$0")/.."
 # Parts: name, cores, make arguments
 # Each part is one make call, and no two parts may write the same build
 # folder. A part starts once its cores are free, in the order below: the
-# longest first, so that the short simulator parts fill the gaps at the end.
-# A part's cores are about what it keeps busy over its run, which the busy
-# column of the report gives: the layout parts kept 2.1 to 3.2 cores busy
-# when each held 8, so they hold 4 now and run side by side. The layout
-# parts keep the flow's own thread count of 8, because a layout repeats
-# only at a fixed count and CI then places exactly what the release run
-# places, so during a placement a part briefly runs more threads than it
-# holds. The sign-off command gets the part's cores.
+# longest first, so that the short parts fill the gaps at the end. A part's
+# cores are about what it keeps busy over its run, which the busy column of
+# the report gives. The bench parts kept 2.3 to 2.5 cores busy and hold 4,
+# the layout parts kept 1.9 to 2.3 busy and hold 3. The layout parts keep
+# the flow's own thread count of 8, because a layout repeats only at a
+# fixed count and CI then places exactly what the release run places, so
+# during a placement a part briefly runs more threads than it holds. The
+# sign-off command gets the part's cores.
 parts=(
-    "lanes4           4  lanes4-ci SIGNOFF_CORES=4"
+    "lanes4-bench     4  lanes4-ci-bench SIGNOFF_CORES=4"
     "eco-bench        4  ci-eco-bench SIGNOFF_CORES=4"
     "bench            4  ci-bench SIGNOFF_CORES=4"
-    "formal-selftest  3  formal-selftest"
-    "spare            4  spare-ci SIGNOFF_CORES=4"
+    "compact          3  compact-ci SIGNOFF_CORES=3"
+    "spare            3  spare-ci SIGNOFF_CORES=3"
     "formal           3  formal"
-    "fast             4  fast-ci SIGNOFF_CORES=4"
-    "flow             4  ci-flow ci-equivalence ci-early SIGNOFF_CORES=4"
-    "mem64            4  mem64-ci SIGNOFF_CORES=4"
-    "compact          4  compact-ci SIGNOFF_CORES=4"
+    "mem64            3  mem64-ci SIGNOFF_CORES=3"
+    "fast             3  fast-ci SIGNOFF_CORES=3"
+    "lanes4           3  lanes4-ci-layout SIGNOFF_CORES=3"
+    "flow             3  ci-flow ci-equivalence ci-early SIGNOFF_CORES=3"
+    "formal-selftest  1  formal-selftest"
     "lanes            1  ci-lanes"
     "eco-scales       1  eco-scales eco-scales-selftest"
     "view-select      1  view-select-ci"
