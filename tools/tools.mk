@@ -43,11 +43,14 @@ SYNTH_LINK_FAILURE = there is no module, interface, program or primitive
 
 # Record the synthesis inputs by content
 # The record is rewritten only when a hash changes, so an edit that leaves
-# every file as it was does not start synthesis again.
+# every file as it was does not start synthesis again. Each make call
+# writes its own scratch file, because two calls can check one record at
+# once.
 $(SYNTH_DIR)/inputs.sha256: tools-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "lanes $(LANES) vt $(SYNTH_VT)$(if $(SYNTH_FIGURES), figures $(SYNTH_FIGURES))"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+	@scratch=$@.new.$$$$; \
+	{ sha256sum $(SYNTH_INPUTS) && echo "lanes $(LANES) vt $(SYNTH_VT)$(if $(SYNTH_FIGURES), figures $(SYNTH_FIGURES))"; } > $$scratch || { rm -f $$scratch; exit 1; }; \
+	if cmp -s $$scratch $@; then rm -f $$scratch; else mv $$scratch $@; echo "synthesis: inputs changed"; fi
 
 tools-inputs:
 
