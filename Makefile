@@ -1177,14 +1177,15 @@ lanes4-narrow-seeds-selftest: $(ECO_TREE)/rtl/files.f
 
 # Run what CI needs of the derivative
 # CI runs the layout half and the bench half as two parts side by side.
+# With make -j, the checks, the equivalence and the early sign-off of the
+# placement run side by side. The narrow runs follow one at a time.
 lanes4-ci: lanes4-ci-layout lanes4-ci-bench
 
 lanes4-ci-layout: $(ECO_TREE)/rtl/files.f
-	$(LANES4_MAKE) ci-flow
-	$(LANES4_MAKE) ci-equivalence
-	$(LANES4_MAKE) ci-early
-	$(MAKE) --no-print-directory lanes4-narrow lanes4-narrow-selftest lanes4-narrow-seeds \
-	  lanes4-narrow-seeds-selftest eco-narrow
+	$(LANES4_MAKE) ci-flow ci-equivalence ci-early
+	@for goal in lanes4-narrow lanes4-narrow-selftest lanes4-narrow-seeds lanes4-narrow-seeds-selftest eco-narrow; do \
+	  $(MAKE) --no-print-directory $$goal || exit 1; \
+	done
 
 lanes4-ci-bench: $(ECO_TREE)/rtl/files.f
 	$(LANES4_MAKE) ci-bench
@@ -1332,12 +1333,11 @@ spare-selftest: $(ECO_TREE)/rtl/files.f
 # Run what CI needs of the base
 # The flow runs through placement with the spares, and the floorplan check
 # with its spare checks, the early sign-off and the equivalence of the
-# placed netlist run on it.
+# placed netlist run on it. The placement and its early DEF come first, so
+# that the make calls that follow, side by side with make -j, find them made.
 spare-ci: $(ECO_TREE)/rtl/files.f
-	$(SPARE_MAKE) ci-flow
-	$(MAKE) --no-print-directory spare-selftest
-	$(SPARE_MAKE) ci-equivalence
-	$(SPARE_MAKE) ci-early
+	$(SPARE_MAKE) place early
+	$(MAKE) --no-print-directory spare-ci-flow spare-ci-equivalence spare-ci-early spare-selftest
 
 # Sign off the base and run the project checks on it
 spare-signoff: $(ECO_TREE)/rtl/files.f
@@ -1659,9 +1659,7 @@ fast-group-slack: $(VIEW_SELECT_TREE)/rtl/files.f
 # with its spare checks, the early sign-off and the equivalence of the
 # placed netlist run on it.
 fast-ci: $(VIEW_SELECT_TREE)/rtl/files.f
-	$(FAST_MAKE) ci-flow
-	$(FAST_MAKE) ci-equivalence
-	$(FAST_MAKE) ci-early
+	$(FAST_MAKE) ci-flow ci-equivalence ci-early
 
 # Sign off the grade and run the project checks on it
 fast-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
@@ -1870,9 +1868,7 @@ mem64-wrapper-mutants: $(VIEW_SELECT_TREE)/rtl/files.f
 # with its spare checks, the early sign-off and the equivalence of the
 # placed netlist run on it.
 mem64-ci: $(VIEW_SELECT_TREE)/rtl/files.f
-	$(MEM64_MAKE) ci-flow
-	$(MEM64_MAKE) ci-equivalence
-	$(MEM64_MAKE) ci-early
+	$(MEM64_MAKE) ci-flow ci-equivalence ci-early
 
 # Sign off the derivative and run the project checks on it
 mem64-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
@@ -2006,13 +2002,13 @@ compact-figures-selftest:
 # Run what CI needs of the derivative
 # The flow runs through placement with the spares, and the floorplan check
 # with the slot's and the spare checks and their self-tests, the early
-# sign-off and the equivalence of the placed netlist run on it.
+# sign-off and the equivalence of the placed netlist run on it. The
+# placement and its early DEF come first, so that the make calls that
+# follow, side by side with make -j, find them made.
 compact-ci: $(VIEW_SELECT_TREE)/rtl/files.f
-	$(COMPACT_MAKE) ci-flow
-	$(MAKE) --no-print-directory compact-floorplan-selftest
-	$(MAKE) --no-print-directory compact-spare-selftest
-	$(COMPACT_MAKE) ci-equivalence
-	$(COMPACT_MAKE) ci-early
+	$(COMPACT_MAKE) place early
+	$(MAKE) --no-print-directory compact-ci-flow compact-ci-equivalence compact-ci-early \
+	  compact-floorplan-selftest compact-spare-selftest
 
 # Sign off the derivative and run the project checks on it
 compact-signoff: $(VIEW_SELECT_TREE)/rtl/files.f

@@ -9,23 +9,24 @@ cd "$(dirname "$0")/.."
 # folder. A part starts once its cores are free, in the order below: the
 # longest first, so that the short parts fill the gaps at the end. A part's
 # cores are about what it keeps busy over its run, which the busy column of
-# the report gives. The bench parts kept 2.3 to 2.5 cores busy and hold 4,
-# the layout parts kept 1.9 to 2.3 busy and hold 3. The layout parts keep
-# the flow's own thread count of 8, because a layout repeats only at a
-# fixed count and CI then places exactly what the release run places, so
-# during a placement a part briefly runs more threads than it holds. The
-# sign-off command gets the part's cores.
+# the report gives. The bench parts kept 2.2 to 2.5 cores busy, and the
+# layout parts run their checks, equivalence and early sign-off side by
+# side with make -j. The layout parts keep the flow's own thread count of
+# 8, because a layout repeats only at a fixed count and CI then places
+# exactly what the release run places, so during a placement a part
+# briefly runs more threads than it holds. The sign-off command gets the
+# part's cores.
 parts=(
-    "lanes4-bench     4  lanes4-ci-bench SIGNOFF_CORES=4"
-    "eco-bench        4  ci-eco-bench SIGNOFF_CORES=4"
-    "bench            4  ci-bench SIGNOFF_CORES=4"
-    "compact          3  compact-ci SIGNOFF_CORES=3"
-    "spare            3  spare-ci SIGNOFF_CORES=3"
+    "lanes4-bench     3  lanes4-ci-bench SIGNOFF_CORES=3"
+    "eco-bench        3  ci-eco-bench SIGNOFF_CORES=3"
+    "bench            3  ci-bench SIGNOFF_CORES=3"
+    "compact          3  -j 3 compact-ci SIGNOFF_CORES=3"
+    "spare            3  -j 3 spare-ci SIGNOFF_CORES=3"
+    "mem64            3  -j 3 mem64-ci SIGNOFF_CORES=3"
+    "lanes4           3  -j 3 lanes4-ci-layout SIGNOFF_CORES=3"
+    "fast             3  -j 3 fast-ci SIGNOFF_CORES=3"
+    "flow             3  -j 3 ci-flow ci-equivalence ci-early SIGNOFF_CORES=3"
     "formal           3  formal"
-    "mem64            3  mem64-ci SIGNOFF_CORES=3"
-    "fast             3  fast-ci SIGNOFF_CORES=3"
-    "lanes4           3  lanes4-ci-layout SIGNOFF_CORES=3"
-    "flow             3  ci-flow ci-equivalence ci-early SIGNOFF_CORES=3"
     "formal-selftest  1  formal-selftest"
     "lanes            1  ci-lanes"
     "eco-scales       1  eco-scales eco-scales-selftest"
