@@ -237,7 +237,8 @@ and the release run is that of release 1.1.
      - CI builds the derivative through global placement and runs its
        floorplan check, early sign-off and equivalence on that DEF, and its
        bench with coverage and mutants.
-     - ``make lanes4-ci`` in ``make ci``; CI time in the release notes
+     - ``make lanes4-ci-layout`` and ``lanes4-ci-bench`` in ``make ci``; CI
+       time in the release notes
 
 Rows V1 to V3 are the findings of the review of release 1.1, rows V4 and V5
 those of the review of release 1.3, and rows D1 to D4 those of the review of

@@ -114,6 +114,14 @@ by side with the bench parts: on a clean clone of commit 2f024d8, with
 nothing else running, ``.ci/run`` took 16 minutes 34 seconds, all 15 parts
 passing (table in the release record).
 
+On the machine that replaced it, the same CI took 25 to 30 minutes, with
+every part 1.4 to 1.75 times as long. The four-lane part is now split into
+its layout and bench halves, the abort marker self-test runs its mutant's
+proofs without the cover search, and each layout part runs its checks,
+equivalence and early sign-off side by side under ``make -j 3``. On a
+clean clone of commit 8926d36, ``make ci`` then took 19 minutes 47
+seconds there, all 16 parts passing.
+
 Open on release 1.7, none of it pending at sign-off:
 
 * Detailed routing of the compact started on a global route with 25 gcell

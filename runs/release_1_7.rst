@@ -154,3 +154,68 @@ The layout parts keep the flow's pinned 8 threads, so a placement briefly
 runs more threads than its part holds. Since a clean run now leaves
 5.3 GB, CI needs 7 GB free in ``build/`` before it starts (commit
 9956fcd).
+
+CI on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced after the release run, with the same cores and
+memory. On it, ``.ci/run`` on a clean clone of commit a61c77a took 25
+minutes 31 seconds, and 29 minutes 41 seconds when run again at once: every
+part took 1.4 to 1.75 times as long as at 2f024d8, with the same busy
+figures. A loop of 15 single-core processes ran each only 1.15 times as
+long as one alone, so the parts lose their time to one another, not to a
+lack of cores. Three changes followed, each tried on a clean clone:
+
+* The four-lane part ran its bench and mutants after its layout, 17 to 18
+  minutes in a row. Its halves are now two parts (``make
+  lanes4-ci-layout`` and ``lanes4-ci-bench``).
+* The abort marker self-test ran the cover search on the close-all mutant
+  to its full depth, 11 to 14 minutes, although the mutant's assertion
+  fails in 2 seconds. The mutant now runs the two proofs alone, and
+  ``make formal`` keeps the cover for mutant 22.
+* A layout part ran its self-tests, the equivalence and the early sign-off
+  one after another once its one-minute placement was done, keeping 1.5 to
+  1.8 of its cores busy. They now run side by side under ``make -j 3``,
+  once the placement and its early DEF are made. The synthesis record's
+  scratch file is now each make call's own, because two calls can check it
+  at once. The bench parts hold 3 cores, so that two layout parts start
+  beside them.
+
+=========== ================================================ ==========
+commit      change                                           make ci
+=========== ================================================ ==========
+a61c77a     as released, 15 parts                            25m25s,
+                                                             29m36s
+fc56c2a     four-lane halves, self-test without the cover    24m08s
+8926d36     layout checks side by side, benches on 3 cores   19m47s
+=========== ================================================ ==========
+
+At 8926d36 all 16 parts passed, the machine used at most 9.3 GB of memory
+(sampled every 10 seconds) and a clean run left 5.3 GB in ``build/``::
+
+    ================= ===== ======== ======== ====
+    part              cores start    time     busy
+    ================= ===== ======== ======== ====
+    lanes4-bench      3     0m06s    14m11s   2.0
+    eco-bench         3     0m06s    13m20s   2.0
+    bench             3     0m06s    12m05s   2.1
+    compact           3     0m06s    6m20s    2.6
+    spare             3     0m06s    6m29s    2.5
+    mem64             3     6m26s    6m54s    2.2
+    lanes4            3     6m35s    8m13s    2.0
+    fast              3     12m11s   6m34s    2.1
+    flow              3     13m20s   6m27s    1.9
+    formal            3     13m26s   4m42s    2.2
+    formal-selftest   1     14m17s   1m31s    1.8
+    lanes             1     14m17s   0m19s    1.8
+    eco-scales        1     14m17s   0m05s    1.6
+    view-select       1     14m22s   0m07s    1.5
+    mem64-bench       1     14m29s   0m35s    1.9
+    compact-bench     1     14m36s   0m30s    2.0
+    ================= ===== ======== ======== ====
+
+The bench parts now take longest, 12 to 14 minutes, since the sign-off
+bench and its mutants run with 3 cores in place of 4 and beside more
+parts. The two runs of
+a61c77a differ by 4 minutes, so a single figure on this machine can be a
+few minutes off either way.
