@@ -103,6 +103,13 @@ compact's that of its first routed layout (see the release record in
 runs/). Memory, sampled every 10 seconds, peaked at 41.3 GB in use, with
 16.4 GB in the largest process.
 
+The release run was repeated at commit 8926d36 on the machine that
+replaced the first, after the CI changes below, which touch no input of a
+layout. It passed in 2 hours 58 minutes, with all eight configurations in
+``SIGNOFF PASS``, every final DEF bit for bit the same and every recorded
+sign-off figure the same, and ``make views views-selftest`` passed.
+Memory peaked at 43.2 GB.
+
 CI adds two parts for the compact: its flow through placement with the
 floorplan, slot and spare checks and self-tests, the equivalence of its
 placed netlist and its early sign-off, and the figure comparison with the

@@ -149,8 +149,8 @@ that derivative's. ``compact`` records the compact outline of release 1.7:
 its placement timed by group beside the spare base's (ideal clocks), its
 global route and congestion picture, and the sign-off run of its first
 routed layout, which is the adopted one. ``release_1_7`` is the release run
-of all eight configurations, with the six sets of views; its row is the
-compact's.
+of all eight configurations, with the six sets of views, its repetition on
+a replaced machine and the CI trials there; its row is the compact's.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
 views alone, without a clock tree or timing.
 

@@ -111,6 +111,41 @@ each mode timed all 1,248 port slacks within 0.005 ps of the project's,
 and each self-test ended with ``views-selftest: every check failed on its
 broken copy``.
 
+Release run on the replaced machine
+-----------------------------------
+
+After the machine was replaced and CI was changed, the release run was
+repeated in one clean checkout of commit 8926d36, with the lock beside it
+and ``build/`` empty, as at 2f024d8. Commit 8926d36 differs from 2f024d8
+in CI, the formal self-test and the records, not in any input of a
+layout. ``make signoff`` passed in 2 hours 57 minutes 35 seconds, 1.63
+times as long as at 2f024d8, the same ratio as the CI parts::
+
+    signoff-stream: block-signoff passed at 01:14:00
+    signoff-stream: spare-signoff passed at 01:17:01
+    signoff-stream: eco-signoff passed at 01:50:43
+    signoff-stream: metal-signoff passed at 02:05:39
+    signoff-stream: lanes4-signoff passed at 02:31:27
+    signoff-stream: fast-signoff passed at 02:47:28
+    signoff-stream: mem64-signoff passed at 03:18:09
+    signoff-stream: compact-signoff passed at 03:29:15
+    signoff: every step passed
+
+Both streams started at 00:31:46. All eight runs ended in ``SIGNOFF PASS``
+with the same counts of passed and not applicable checks as at 2f024d8,
+and every project check passed. ``make views views-selftest`` then passed
+in 8 minutes 19 seconds, and all six self-tests failed every check on its
+broken copy.
+
+Every final DEF has the SHA-256 given in the table above, so the eight
+layouts were rebuilt bit for bit on the new machine. Every figure of each
+sign-off report equals the row of ``runs/signoff.csv`` at the precision
+written there (setup, hold, power, areas, wire length, cells, endpoints
+and bench figures), so the figures of this record and of the README hold
+for both runs. Memory, sampled every 10 seconds, peaked at 43.2 GB in use,
+and the largest process, a Python process during the sign-off runs, held
+16.5 GB.
+
 CI
 --
 
