@@ -223,6 +223,7 @@ a61c77a     as released, 15 parts                            25m25s,
                                                              29m36s
 fc56c2a     four-lane halves, self-test without the cover    24m08s
 8926d36     layout checks side by side, benches on 3 cores   19m47s
+a9a70e2     records only, after the second release run       20m21s
 =========== ================================================ ==========
 
 At 8926d36 all 16 parts passed, the machine used at most 9.3 GB of memory
