@@ -178,12 +178,14 @@ Resets
 low, and you may assert and release each at any time, without regard to
 either clock. The block synchronizes them itself.
 
-Hold each reset low for at least 10 ns. The slowest path that a reset has to
-complete is ``fill_rst_n`` into the core, where it passes a two-flop
-synchronizer and takes one more cycle to start the strip abort. That is 3
-``clk`` cycles, while the release of ``rst_n`` into the fill side takes 2
-``fill_clk`` cycles. 10 ns is 10 cycles of ``clk`` and 8 of ``fill_clk``,
-which leaves a margin of more than two cycles of the slower clock.
+Each reset must be held low for at least 10 ns and for at least 10 periods
+of ``clk`` and 8 of ``fill_clk``. In mode ``func`` this is 10 ns. The
+slowest path that a reset has to complete is ``fill_rst_n`` into the core,
+where it passes a two-flop synchronizer and takes one more cycle to start
+the strip abort. That is 3 ``clk`` cycles, or 4 when the synchronizer
+resolves a cycle late, while the release of ``rst_n`` into the fill side
+takes 2 ``fill_clk`` cycles. The rule leaves a margin of at least six
+cycles of each clock.
 
 Restart after a reset
 ---------------------
@@ -214,18 +216,19 @@ Latency at the seam blender
 
 The latency of a pixel is counted in ``clk`` rising edges, from the edge
 that transfers its flow beat to the edge that transfers its output beat. The
-specification bounds it at 16 cycles for every pixel whose group meets no
-bank conflict and no forced fill write while ``out_tready`` stays high
-(section Latency and rate of the cortege-viu specification). On the rebanked
-design at ``LANES`` = 3, the worst such latency that the testbench measured
-in the sign-off bench runs ``latency`` and ``workload`` is 14 cycles (figure
-``bench_latency_cycles``).
+specification bounds it at 16 cycles for every pixel whose group, and every
+group ahead of it in the pipeline, meets no bank conflict and no forced fill
+write while ``out_tready`` stays high (section Latency and rate of the
+cortege-viu specification). On the rebanked design at ``LANES`` = 3, the
+worst such latency that the testbench measured in the sign-off bench runs
+``latency`` and ``workload`` is 14 cycles (figure ``bench_latency_cycles``).
 
 The latency is not fixed. A group that meets a bank conflict waits for the
 extra reads, a forced fill write holds the reads of its bank, and while
-``out_tready`` is low the output FIFO fills and the pixels wait in it. These
-pixels can take longer than 16 cycles, and by how much depends on the image
-content and on the host.
+``out_tready`` is low the output FIFO fills and the pixels wait in it. Every
+group behind a group held by a conflict or a forced write is held with it.
+These pixels can take longer than 16 cycles, and by how much depends on the
+image content and on the host.
 
 The seam blender must therefore align to the output by the stream handshake
 and not by a cycle count. A strip starts at the beat with ``out_tuser`` and a

@@ -70,7 +70,8 @@ A transfer takes place on a rising edge of the stream's clock at which TVALID
 and TREADY are both high, and the block acts only on transfers. At its output
 the block keeps to AXI4-Stream. Once ``out_tvalid`` is asserted, it and the
 beat stay unchanged until the transfer, unless ``rst_n`` is asserted. You are
-expected to do the same on the three inputs.
+expected to do the same on the three inputs, except that a fill stream may
+also withdraw its word while ``fill_rst_n`` is asserted.
 
 ``flow_tready``, ``fill_left_tready``, ``fill_right_tready`` and
 ``out_tvalid`` come straight from registers, gated only by a reset. None of
@@ -85,16 +86,19 @@ you assert valid.
      - is low
    * - ``flow_tready``
      - from the cycle in which ``rst_n`` is asserted until the core has left
-       reset, from the cycle after a configuration beat is transferred until
-       that configuration is applied, while a row that the next flow beat
-       needs is not resident in both images, and while the output FIFO has no
-       room for the next group
+       reset, while the core sees a fill reset, from the cycle after a
+       configuration beat is transferred until that configuration is applied,
+       while a row that the next flow beat needs is not resident in both
+       images, and while the output FIFO has no room for the next group
    * - ``fill_left_tready``, ``fill_right_tready``
      - from the cycle in which either reset is asserted until the fill side
        has left reset, and while that image's fill FIFO is full
    * - ``out_tvalid``
      - from the cycle in which ``rst_n`` is asserted, and while the output
        FIFO is empty
+
+Between strips, with no configuration held, ``flow_tready`` is high, so a
+configuration beat never waits for the fill.
 
 Beats
 -----
@@ -219,7 +223,7 @@ and the others in later cycles, one a cycle in lane order. The group and
 the stages before it wait meanwhile. The two images have separate banks,
 and a single footprint does not read one bank twice (see the cortege-viu
 rebanking note), so only lanes of one image can meet on a bank. The latency
-bound does not apply to such a group.
+bound does not apply to such a group or to the groups behind it.
 
 A fill write and a read on one bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +235,7 @@ holds its words, and the fill stream's ``tready`` falls once the FIFO is
 full. The write is forced ahead of the reads only when its row is the one
 that the beat waiting at the flow input needs to become resident. The reads
 of that bank then wait, and the latency bound does not apply to the waiting
-group.
+group or to those behind it.
 
 The fill against rows in use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,27 +300,29 @@ A fill reset against a strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``fill_rst_n`` clears both fill FIFOs, and the core aborts the current strip
-within 3 ``clk`` cycles of the assertion. Pixels that were already issued to
-the lanes leave in order, so the output of the aborted strip is a leading
-part of its pixels in raster order. How many come out depends on the cycle
-of the abort. If the last of them leaves a partial beat, that beat is closed
-with ``out_tlast`` and zeros in the missing pixels. If the last of them
-completes its beat, that beat carries ``out_tlast`` only when it ends a row.
-No other pixel of the strip is produced, and the running row count restarts
-at 0. ``out_tvalid`` does not fall for a fill reset.
+at the third or fourth ``clk`` edge after the assertion. Pixels that were
+already issued to the lanes leave in order, so the output of the aborted
+strip is a leading part of its pixels in raster order. How many come out
+depends on the cycle of the abort. Every flow beat transferred before the
+assertion leaves whole, except at most the last three, which can be cut
+short or dropped. If the last pixel that comes out leaves a partial beat,
+that beat is closed with ``out_tlast`` and zeros in the missing pixels. If
+it completes its beat, that beat carries ``out_tlast`` only when it ends a
+row. No other pixel of the strip is produced, and the running row count
+restarts at 0. ``out_tvalid`` does not fall for a fill reset.
 
 A fill reset against a held configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A configuration that is held or already applied when the abort starts is
-dropped, and so is every flow beat transferred while ``fill_rst_n`` is low,
-configuration beats included. The core sees the assertion two or three
-``clk`` cycles late, so a beat can still be transferred in those cycles.
-``flow_tready`` is then low until the core sees the release of
-``fill_rst_n`` through its synchronizer, so a configuration beat offered
-after the release waits and is not lost. After that, flow beats are
-discarded up to the next configuration beat, and only that beat starts a
-strip.
+The core sees the assertion at the second or third ``clk`` edge after it.
+Flow beats transferred up to that edge are taken like earlier ones, so their
+pixels can leave with the aborted strip's output. A flow beat transferred at
+the next edge is dropped, configuration beats included, and so is a
+configuration that is held or applied when the abort starts.
+``flow_tready`` falls at that next edge and stays low until the core sees
+the release, so a configuration beat offered after the release waits and is
+not lost. After that, flow beats are discarded up to the next configuration
+beat, and only that beat starts a strip.
 
 After a reset
 ~~~~~~~~~~~~~
@@ -327,7 +333,10 @@ beat, and on each fill stream words are discarded up to the first word with
 is 0. The two resets may overlap and be released in either order, and the
 block then starts from the later release. A beat offered in the first cycle
 after a release waits for its ready output and is neither lost nor taken
-twice.
+twice. The first transfer after a release can take place at the fourth edge
+of the port's clock, or the fifth when a synchronizer resolves a cycle late,
+unless a condition of the Handshakes table holds the ready output low.
 
-Each reset must be held low for at least 10 ns. The derivation is in section
-Resets of the specification.
+Each reset must be held low for at least 10 ns and for at least 10 periods
+of ``clk`` and 8 of ``fill_clk``. The derivation is in section Resets of the
+specification.

@@ -291,15 +291,16 @@ Latency and rate
 
 The latency of a pixel is the number of ``clk`` rising edges from the edge at
 which its flow beat is transferred to the edge at which its output beat is
-transferred. It is at most 16 for every pixel whose group meets no conflict
-and no forced write while ``out_tready`` stays high. Lanes work on groups of
-``LANES`` adjacent pixels of one row. A group never spans two rows, and a
-group at a row end, or formed when no further flow beat is waiting, issues
-with its missing lanes masked.
+transferred. It is at most 16 for every pixel whose group, and every group
+ahead of it in the pipeline, meets no conflict and no forced write while
+``out_tready`` stays high. Lanes work on groups of ``LANES`` adjacent pixels
+of one row. A group never spans two rows, and a group at a row end, or formed
+when no further flow beat is waiting, issues with its missing lanes masked.
 
-With the fill streams always valid and ``out_tready`` always high, the block
-sustains at least 0.8 pixels per lane per cycle on realistic flow on strips
-of 128 columns.
+On strips of 128 columns, with the fill streams always valid and
+``out_tready`` always high, the block sustains at least 0.8 pixels per lane
+per cycle on realistic flow, which is piecewise smooth with depth steps,
+horizontal flow up to 12 pixels and vertical flow up to 3.5 pixels.
 
 On narrower strips the fill sets a bound. The fill port delivers a window
 row of 16 words in 20 core cycles, while the lanes finish a row of ``W``
@@ -345,30 +346,35 @@ reset            what it does
                  After release the block accepts flow beats and discards them until a
                  configuration beat, and discards fill words until a word with
                  ``tuser`` set, on each fill stream.
-``fill_rst_n``   Both fill FIFOs are cleared and both ``fill_*_tready`` are low. The core
-                 aborts the current strip. Pixels already issued to the lanes leave.
-                 If the last of them leaves a partial output beat, that beat is closed
-                 with ``out_tlast`` and zeros in the missing pixels. A full beat keeps
-                 ``out_tlast`` only where it ends a row. No other pixel of the strip is
-                 produced. Every flow beat transferred while ``fill_rst_n`` is low is
-                 dropped, configuration beats included, and so is a configuration that
-                 is held or applied. ``flow_tready`` is low while the core sees the fill
-                 reset, and after it the core discards flow beats up to the next
-                 configuration beat, which starts a strip. The running row count
-                 restarts at 0.
+``fill_rst_n``   Both fill FIFOs are cleared and both ``fill_*_tready`` are low. The
+                 core aborts the current strip. Pixels already issued to the lanes
+                 leave. If the last of them leaves a partial output beat, that beat
+                 is closed with ``out_tlast`` and zeros in the missing pixels. A
+                 full beat keeps ``out_tlast`` only where it ends a row. No other
+                 pixel of the strip is produced. The core sees the assertion at the
+                 second or third ``clk`` edge after it. Flow beats transferred up to
+                 that edge are taken like earlier ones, so their pixels can leave
+                 with the aborted strip's output. A flow beat transferred at the
+                 next edge is dropped, configuration beats included, and so is a
+                 configuration that is held or applied when the abort starts.
+                 ``flow_tready`` falls at that next edge and stays low until the
+                 core sees the release. After the release the core discards flow
+                 beats up to the next configuration beat, which starts a strip. The
+                 running row count restarts at 0.
 ================ ===================================================================
 
 Every handshake output (``flow_tready``, ``out_tvalid``, ``fill_left_tready``,
 ``fill_right_tready``) falls in the same cycle as its domain's reset is
 asserted, so no transfer takes place on the next edge.
 
-Each reset must be held low for at least 10 ns, which is 8 periods of
-``fill_clk`` and 10 of ``clk``. The longest chain that a reset has to pass
-is ``fill_rst_n`` into the core: two synchronizer stages and one more cycle
-to start the abort, 3 ``clk`` cycles, while the fill FIFO's core half is held
-in reset. The release of ``rst_n`` into the fill domain takes two
-``fill_clk`` cycles. 10 ns covers both with a margin of more than two cycles
-of the slower clock.
+Each reset must be held low for at least 10 ns and for at least 10 periods
+of ``clk`` and 8 of ``fill_clk``. At the clocks of mode ``func`` all three
+come to 10 ns. The longest chain that a reset has to pass is ``fill_rst_n``
+into the core, through two synchronizer stages and one more cycle to start
+the abort. That is 3 ``clk`` cycles, or 4 when the synchronizer resolves a
+cycle late, and the fill FIFO's core half is held in reset meanwhile. The
+release of ``rst_n`` into the fill domain takes two ``fill_clk`` cycles. The
+rule covers both with a margin of at least six cycles of each clock.
 
 After any reset the host restarts all three streams at a common strip
 boundary, with a configuration beat on the flow stream and a word with
@@ -411,7 +417,8 @@ Every port budget stays in picoseconds as for the block (flow 400 ps, fill
 uncertainties stay at 30 ps for setup and 8 ps for hold. Every crossing
 bound, on the Gray pointers, the FIFO words and the reset synchronizers,
 is the shorter period, 0.909 ns. A reset held for 10 ns spans 11 periods of
-``clk``.
+``clk`` and 8 of ``fill_clk``, so 10 ns is also the least reset length of
+the speed grade.
 
 The latency bound of 16 cycles holds as stated above. A window row of 16
 words now takes 16 x 1.25 / 0.909 = 22 core cycles to fill, so the fill's
