@@ -1069,8 +1069,8 @@ eco-scales-check:
 	@$(call check_figures,$(ECO_DIR)/sim/scale1/workload.log)
 
 # Four-lane derivative
-# The derivative builds the release 1.2 sources, the patched tree, at four
-# lanes in folders of its own and with its own flow settings. Each target
+# The derivative builds the release 1.2 sources with the admission patches
+# at four lanes, in folders of its own and with its own flow settings. Each target
 # calls make again with the derivative's variables, so it runs the block's
 # own stages and checks.
 LANES4_DIR = build/lanes4
@@ -1081,21 +1081,43 @@ LANES4_THREADS ?= 8
 LANES4_VIEWS ?= build/views_lanes4
 LANES4_NETSIM = $(LANES4_DIR)/netsim
 
+# Flow admission
+# The derivative's sources take the admission patches after the release
+# 1.2 patches, in a tree of their own, so that the release 1.2 tree stays
+# as it is for the three-lane configurations.
+LANES4_TREE = $(LANES4_DIR)/tree
+LANES4_PATCHES = eco/admission/rtl.patch eco/admission/bench.patch
+
+# Copy and patch the release 1.2 tree
+$(LANES4_DIR)/tree.sum: $(LANES4_PATCHES) $(ECO_DIR)/tree.sum FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(LANES4_PATCHES) $(ECO_DIR)/tree.sum > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(LANES4_TREE)/rtl/files.f: $(LANES4_DIR)/tree.sum $(ECO_TREE)/rtl/files.f
+	rm -rf $(LANES4_TREE)
+	mkdir -p $(LANES4_TREE)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(LANES4_TREE)/
+	for patch in $(LANES4_PATCHES); do \
+	  echo "lanes4: applying $$patch"; \
+	  patch -d $(LANES4_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -e 's@^+incdir+rtl@+incdir+$(LANES4_TREE)/rtl@' -e 's@^rtl/@$(LANES4_TREE)/rtl/@' rtl/files.f > $@
+
 # Own limits of the measurements, derived in the derivative's run record
 LANES4_HOLD_BUFFER_LIMIT = 3400
 LANES4_PLACED_CELL_LIMIT = 78000
 
-LANES4_MAKE = $(MAKE) --no-print-directory LANES=4 RTL_LIST=$(ECO_TREE)/rtl/files.f SYNTH_DIR=$(LANES4_DIR)/synth \
+LANES4_MAKE = $(MAKE) --no-print-directory LANES=4 RTL_LIST=$(LANES4_TREE)/rtl/files.f SYNTH_DIR=$(LANES4_DIR)/synth \
 	FLOW_RESULTS=$(LANES4_FLOW) FLOW_SETTINGS=$(LANES4_SETTINGS) FLOW_THREADS=$(LANES4_THREADS) \
 	SIGNOFF_CONFIG=$(LANES4_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/lanes4 NETSIM_DIR=$(LANES4_NETSIM) \
 	VIEWS=$(LANES4_VIEWS) VIEWS_RESULTS=$(LANES4_FLOW) VIEWS_DERIVATIVES= \
 	HOLD_BUFFER_LIMIT=$(LANES4_HOLD_BUFFER_LIMIT) PLACED_CELL_LIMIT=$(LANES4_PLACED_CELL_LIMIT) \
-	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
+	SIM_MODELS="$(wildcard $(LANES4_TREE)/model/*.v $(LANES4_TREE)/model/*.sv)" SIM_TB="$(wildcard $(LANES4_TREE)/tb/*.sv)"
 
 .PHONY: lanes4-signoff lanes4-ci lanes4-ci-layout lanes4-ci-bench lanes4-narrow lanes4-narrow-selftest lanes4-views lanes4-views-selftest
 
 # Run any target of the block on the derivative, as lanes4-TARGET
-lanes4-%: $(ECO_TREE)/rtl/files.f
+lanes4-%: $(LANES4_TREE)/rtl/files.f
 	$(LANES4_MAKE) $*
 
 # Narrow strips
@@ -1116,7 +1138,7 @@ define narrow_runs
 	done
 endef
 
-lanes4-narrow: $(ECO_TREE)/rtl/files.f
+lanes4-narrow: $(LANES4_TREE)/rtl/files.f
 	$(call narrow_runs,$(LANES4_MAKE),$(LANES4_NARROW_WIDTHS),$(LANES4_DIR)/sim,lanes4-narrow)
 
 .PHONY: eco-narrow
@@ -1125,7 +1147,7 @@ eco-narrow: $(ECO_TREE)/rtl/files.f
 	$(call narrow_runs,$(ECO_SIM) LANES=3,$(ECO_NARROW_WIDTHS),$(ECO_DIR)/sim,eco-narrow)
 
 # Show that the narrow run fails when held to a rate of 0.99
-lanes4-narrow-selftest: $(ECO_TREE)/rtl/files.f
+lanes4-narrow-selftest: $(LANES4_TREE)/rtl/files.f
 	@if $(LANES4_MAKE) sim-narrow SIM_PLUSARGS="+width=64 +rate_floor=0.99" SIM_DIR=$(LANES4_DIR)/sim/selftest \
 	    > $(LANES4_DIR)/sim/selftest.log 2>&1; then \
 	  echo "lanes4-narrow-selftest: the run passed a rate of 0.99"; exit 1; \
@@ -1147,7 +1169,7 @@ LANES4_SEEDS_PLUSARGS ?=
 
 .PHONY: lanes4-narrow-seeds lanes4-narrow-seeds-selftest
 
-lanes4-narrow-seeds: $(ECO_TREE)/rtl/files.f
+lanes4-narrow-seeds: $(LANES4_TREE)/rtl/files.f
 	@failed=""; lowest=""; \
 	for seed in $(LANES4_NARROW_SEEDS); do \
 	  folder=$(LANES4_SEEDS_DIR)/width$(LANES4_KNEE_WIDTH)_seed$$seed; \
@@ -1163,7 +1185,7 @@ lanes4-narrow-seeds: $(ECO_TREE)/rtl/files.f
 	if [ -n "$$failed" ]; then echo "lanes4-narrow-seeds: failed at seed$$failed"; exit 1; fi
 
 # Show that the seed runs fail when held to 0.85
-lanes4-narrow-seeds-selftest: $(ECO_TREE)/rtl/files.f
+lanes4-narrow-seeds-selftest: $(LANES4_TREE)/rtl/files.f
 	@mkdir -p $(LANES4_SEEDS_DIR)
 	@if $(MAKE) --no-print-directory lanes4-narrow-seeds LANES4_SEEDS_PLUSARGS=+rate_floor=0.85 \
 	    LANES4_SEEDS_DIR=$(LANES4_SEEDS_DIR)/selftest > $(LANES4_SEEDS_DIR)/selftest.log 2>&1; then \
@@ -1181,17 +1203,17 @@ lanes4-narrow-seeds-selftest: $(ECO_TREE)/rtl/files.f
 # placement run side by side. The narrow runs follow one at a time.
 lanes4-ci: lanes4-ci-layout lanes4-ci-bench
 
-lanes4-ci-layout: $(ECO_TREE)/rtl/files.f
+lanes4-ci-layout: $(LANES4_TREE)/rtl/files.f
 	$(LANES4_MAKE) ci-flow ci-equivalence ci-early
 	@for goal in lanes4-narrow lanes4-narrow-selftest lanes4-narrow-seeds lanes4-narrow-seeds-selftest eco-narrow; do \
 	  $(MAKE) --no-print-directory $$goal || exit 1; \
 	done
 
-lanes4-ci-bench: $(ECO_TREE)/rtl/files.f
+lanes4-ci-bench: $(LANES4_TREE)/rtl/files.f
 	$(LANES4_MAKE) ci-bench
 
 # Sign off the derivative and run the project checks on it
-lanes4-signoff: $(ECO_TREE)/rtl/files.f
+lanes4-signoff: $(LANES4_TREE)/rtl/files.f
 	@failed=""; \
 	$(LANES4_MAKE) finish || failed="$$failed lanes4-finish"; \
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(LANES4_DIR)/signoff.log; \
@@ -1206,11 +1228,44 @@ lanes4-signoff: $(ECO_TREE)/rtl/files.f
 	echo "lanes4-signoff: every step passed"
 
 # Build and check the derivative's hand-off views
-lanes4-views: $(ECO_TREE)/rtl/files.f
+lanes4-views: $(LANES4_TREE)/rtl/files.f
 	$(LANES4_MAKE) views
 
-lanes4-views-selftest: $(ECO_TREE)/rtl/files.f
+lanes4-views-selftest: $(LANES4_TREE)/rtl/files.f
 	$(LANES4_MAKE) views-selftest
+
+# Stall run at three lanes
+# The three-lane configurations carry the release 1.2 ingress without the
+# admission patch, and miss the latency bound after an output stall on
+# narrow strips. lanes3-stall runs the stall run at three lanes on those
+# sources and fails, and lanes3-stall-admission runs it on the admission
+# patch at three lanes. Neither is part of CI or make signoff.
+LANES3_STALL_DIR = build/lanes3_stall
+LANES3_STALL_TREE = $(LANES3_STALL_DIR)/tree
+
+$(LANES3_STALL_DIR)/tree.sum: eco/admission/bench.patch $(ECO_DIR)/tree.sum FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum eco/admission/bench.patch $(ECO_DIR)/tree.sum > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+
+$(LANES3_STALL_TREE)/rtl/files.f: $(LANES3_STALL_DIR)/tree.sum $(ECO_TREE)/rtl/files.f
+	rm -rf $(LANES3_STALL_TREE)
+	mkdir -p $(LANES3_STALL_TREE)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(LANES3_STALL_TREE)/
+	patch -d $(LANES3_STALL_TREE) -p1 --forward --no-backup-if-mismatch < eco/admission/bench.patch
+	sed -e 's@^+incdir+rtl@+incdir+$(LANES3_STALL_TREE)/rtl@' -e 's@^rtl/@$(LANES3_STALL_TREE)/rtl/@' rtl/files.f > $@
+
+# $(call stall_run,TREE,FOLDER) runs the stall run at three lanes on a tree
+stall_run = $(MAKE) --no-print-directory LANES=3 RTL_LIST=$(1)/rtl/files.f \
+	SIM_MODELS="$(wildcard $(1)/model/*.v $(1)/model/*.sv)" SIM_TB="$(wildcard $(1)/tb/*.sv)" SIM_DIR=$(2) sim-stall_latency; \
+	status=$$?; grep -h "^stall_latency: worst" $(2)/stall_latency.log; exit $$status
+
+.PHONY: lanes3-stall lanes3-stall-admission
+
+lanes3-stall: $(LANES3_STALL_TREE)/rtl/files.f
+	@$(call stall_run,$(LANES3_STALL_TREE),$(LANES3_STALL_DIR)/sim)
+
+lanes3-stall-admission: $(LANES4_TREE)/rtl/files.f
+	@$(call stall_run,$(LANES4_TREE),$(LANES3_STALL_DIR)/admission)
 
 # Release 1.4 view select
 # The second patch set applies after the release 1.2 patches, to a copy of

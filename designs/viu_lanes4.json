@@ -1,31 +1,31 @@
 {
   "top": "viu",
   "files": [
-    "build/eco/tree/rtl/viu_reset_sync.v",
-    "build/eco/tree/rtl/viu_sync.v",
-    "build/eco/tree/rtl/viu_clock_gate.v",
-    "build/eco/tree/rtl/viu_sram.v",
-    "build/eco/tree/rtl/viu_fill_fifo.v",
-    "build/eco/tree/rtl/viu_tile_bank.v",
-    "build/eco/tree/rtl/viu_window.v",
-    "build/eco/tree/rtl/viu_config.v",
-    "build/eco/tree/rtl/viu_flow_ingress.v",
-    "build/eco/tree/rtl/viu_group_pipeline.v",
-    "build/eco/tree/rtl/viu_bank_arbiter.v",
-    "build/eco/tree/rtl/viu_crossbar.v",
-    "build/eco/tree/rtl/viu_address_column.v",
-    "build/eco/tree/rtl/viu_address_row.v",
-    "build/eco/tree/rtl/viu_address.v",
-    "build/eco/tree/rtl/viu_occlusion_curve.v",
-    "build/eco/tree/rtl/viu_occlusion.v",
-    "build/eco/tree/rtl/viu_bilinear.v",
-    "build/eco/tree/rtl/viu_blend_divide.v",
-    "build/eco/tree/rtl/viu_blend.v",
-    "build/eco/tree/rtl/viu_output.v",
-    "build/eco/tree/rtl/viu.v"
+    "build/lanes4/tree/rtl/viu_reset_sync.v",
+    "build/lanes4/tree/rtl/viu_sync.v",
+    "build/lanes4/tree/rtl/viu_clock_gate.v",
+    "build/lanes4/tree/rtl/viu_sram.v",
+    "build/lanes4/tree/rtl/viu_fill_fifo.v",
+    "build/lanes4/tree/rtl/viu_tile_bank.v",
+    "build/lanes4/tree/rtl/viu_window.v",
+    "build/lanes4/tree/rtl/viu_config.v",
+    "build/lanes4/tree/rtl/viu_flow_ingress.v",
+    "build/lanes4/tree/rtl/viu_group_pipeline.v",
+    "build/lanes4/tree/rtl/viu_bank_arbiter.v",
+    "build/lanes4/tree/rtl/viu_crossbar.v",
+    "build/lanes4/tree/rtl/viu_address_column.v",
+    "build/lanes4/tree/rtl/viu_address_row.v",
+    "build/lanes4/tree/rtl/viu_address.v",
+    "build/lanes4/tree/rtl/viu_occlusion_curve.v",
+    "build/lanes4/tree/rtl/viu_occlusion.v",
+    "build/lanes4/tree/rtl/viu_bilinear.v",
+    "build/lanes4/tree/rtl/viu_blend_divide.v",
+    "build/lanes4/tree/rtl/viu_blend.v",
+    "build/lanes4/tree/rtl/viu_output.v",
+    "build/lanes4/tree/rtl/viu.v"
   ],
   "inc": [
-    "build/eco/tree/rtl"
+    "build/lanes4/tree/rtl"
   ],
   "clocks": [
     {
@@ -57,9 +57,9 @@
   "bench": {
     "top": "viu_tb",
     "files": [
-      "build/eco/tree/model/viu_model.sv",
-      "build/eco/tree/tb/viu_stimulus.sv",
-      "build/eco/tree/tb/viu_tb.sv"
+      "build/lanes4/tree/model/viu_model.sv",
+      "build/lanes4/tree/tb/viu_stimulus.sv",
+      "build/lanes4/tree/tb/viu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/tree/model/viu_model.sv",
+  "model": "build/lanes4/tree/model/viu_model.sv",
   "macros": [
     "fakeram_256x128"
   ],

@@ -15,7 +15,7 @@ NAME = "abort_marker"
 
 def expect(text, snippet, name):
     if text.count(snippet) != 1:
-        sys.exit(f"{NAME}: {name} no longer matches the release 1.2 RTL, update this script")
+        sys.exit(f"{NAME}: {name} no longer matches the four-lane RTL, update this script")
 
 
 def replace_once(text, old, new, name):
@@ -31,7 +31,7 @@ def add_before_end(text, addition):
 def drop_gates(text, count, name):
     pattern = re.compile(r"\n *viu_clock_gate \w+ \(.*?\);\n", re.S)
     if len(pattern.findall(text)) != count:
-        sys.exit(f"{NAME}: the clock gates of {name} no longer match the release 1.2 RTL, update this script")
+        sys.exit(f"{NAME}: the clock gates of {name} no longer match the four-lane RTL, update this script")
     return pattern.sub("\n", text)
 
 
@@ -40,9 +40,11 @@ def release_tree(build):
     if tree.exists():
         shutil.rmtree(tree)
     shutil.copytree(ROOT / "rtl", tree / "rtl")
-    with open(ROOT / "eco" / "rtl.patch") as patch:
-        subprocess.run(["patch", "-d", str(tree), "-p1", "--forward", "--no-backup-if-mismatch", "--quiet"],
-                       stdin=patch, check=True)
+    for name in ("eco/rtl.patch", "eco/admission/rtl.patch"):
+        print(f"{NAME}: applying {name} to a copy of rtl/")
+        with open(ROOT / name) as patch:
+            subprocess.run(["patch", "-d", str(tree), "-p1", "--forward", "--no-backup-if-mismatch", "--quiet"],
+                           stdin=patch, check=True)
     return tree / "rtl"
 
 
@@ -51,8 +53,8 @@ def ingress_with_mutant(rtl):
 
     # Check the mutated lines where the sign-off report places them
     lines = text.splitlines()
-    if lines[406].strip() != "if (group_free) begin" or lines[411].strip() != "group_close   <= close_pending;":
-        sys.exit(f"{NAME}: viu_flow_ingress.v:407 is no longer the group_close load, update this script")
+    if lines[407].strip() != "if (group_free) begin" or lines[412].strip() != "group_close   <= close_pending;":
+        sys.exit(f"{NAME}: viu_flow_ingress.v:408 is no longer the group_close load, update this script")
 
     text = replace_once(text, "    parameter LANES = 3\n) (", "    parameter LANES  = 3,\n    parameter MUTANT = 0\n) (",
                         "ingress parameters")
@@ -142,8 +144,7 @@ def main():
     build = pathlib.Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
-    # Derive the checked copies from the release 1.2 RTL
-    print(f"{NAME}: applying eco/rtl.patch to a copy of rtl/")
+    # Derive the checked copies from the four-lane RTL
     rtl = release_tree(build)
     print(f"{NAME}: deriving the ingress, output and configuration copies, mutant {arguments.mutant}")
     (build / "viu_flow_ingress.v").write_text(ingress_with_mutant(rtl))

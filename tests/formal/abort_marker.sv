@@ -62,6 +62,8 @@ module marker_slice #(
     output wire [1138:0]        output_state
 );
 
+    wire credit_return;
+
     viu_flow_ingress #(.LANES(LANES), .MUTANT(MUTANT)) ingress (
         .clk           (clk),
         .reset         (reset),
@@ -84,6 +86,7 @@ module marker_slice #(
         .config_beat   (config_beat),
         .resident      (resident),
         .credits       (credits),
+        .credit_return (credit_return),
         .advance       (advance),
         .forming       (forming),
         .group_flow    (group_flow),
@@ -133,6 +136,7 @@ module marker_slice #(
         .in_cr         (in_cr),
         .reserve       (issue_reserve),
         .credits       (credits),
+        .popped        (credit_return),
         .out_tdata     (out_tdata),
         .out_tuser     (out_tuser),
         .out_tlast     (out_tlast),

@@ -18,7 +18,7 @@ def say(message):
 
 def replace_once(text, old, new, name):
     if text.count(old) != 1:
-        sys.exit(f"{NAME}: {name} no longer matches the release 1.4 RTL, update this script")
+        sys.exit(f"{NAME}: {name} no longer matches the patched RTL, update this script")
     return text.replace(old, new)
 
 
@@ -30,24 +30,29 @@ def apply_patch(tree, patch):
         sys.exit(f"{NAME}: {patch} does not apply to a copy of rtl/")
 
 
-def release_ingress(build):
-    tree = build / "tree"
+def patched_ingress(build, folder, patches):
+    tree = build / folder
     if tree.exists():
         shutil.rmtree(tree)
     shutil.copytree(ROOT / "rtl", tree / "rtl")
+    texts = []
+    for patch in patches:
+        say(f"applying {patch} to a copy of rtl/ in {folder}")
+        apply_patch(tree, patch)
+        texts.append((tree / "rtl" / INGRESS).read_text())
+    return texts
 
-    # The four-lane derivative builds the release 1.2 tree and the view select
-    # builds the doubly patched one, so one proof serves both only while the
-    # second patch leaves the ingress alone.
-    say("applying eco/rtl.patch to a copy of rtl/")
-    apply_patch(tree, "eco/rtl.patch")
-    single = (tree / "rtl" / INGRESS).read_text()
-    say("applying eco/view_select/rtl.patch")
-    apply_patch(tree, "eco/view_select/rtl.patch")
-    double = (tree / "rtl" / INGRESS).read_text()
+
+def release_ingress(build):
+    # The three-lane configurations build the release 1.2 tree or the view
+    # select's doubly patched one, so one proof serves both only while the
+    # second patch leaves the ingress alone. The four-lane derivative adds
+    # its own admission patch to the release 1.2 tree.
+    single, double = patched_ingress(build, "tree", ["eco/rtl.patch", "eco/view_select/rtl.patch"])
     if single != double:
         sys.exit(f"{NAME}: eco/view_select/rtl.patch now changes {INGRESS}, prove the release 1.2 copy too")
-    return double
+    four = patched_ingress(build, "tree_lanes4", ["eco/rtl.patch", "eco/admission/rtl.patch"])[-1]
+    return {3: double, 4: four}
 
 
 def ingress_with_check(text, mutant):
@@ -105,14 +110,15 @@ def main():
     build = pathlib.Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
-    # Derive the checked copy from the release 1.4 RTL
-    text = release_ingress(build)
-    say(f"deriving the checked ingress, mutant {arguments.mutant}")
-    (build / INGRESS).write_text(ingress_with_check(text, arguments.mutant))
-
+    # Derive the checked copies from the release 1.4 RTL and the four-lane tree
+    texts = release_ingress(build)
     failed = False
     for lanes in (3, 4):
         job = f"{NAME}_{lanes}"
+        folder = build / job
+        folder.mkdir(exist_ok=True)
+        say(f"deriving the checked ingress for LANES = {lanes}, mutant {arguments.mutant}")
+        (folder / INGRESS).write_text(ingress_with_check(texts[lanes], arguments.mutant))
 
         # Write the job, with two engines
         lines = ["[tasks]", "smt", "pdr", "",
@@ -121,15 +127,15 @@ def main():
                  "[script]", f"read -formal {INGRESS}", f"chparam -set LANES {lanes} viu_flow_ingress",
                  "prep -top viu_flow_ingress", "",
                  "[files]", INGRESS]
-        (build / f"{job}.sby").write_text("\n".join(lines) + "\n")
+        (folder / f"{job}.sby").write_text("\n".join(lines) + "\n")
 
         # Run both engines
         say(f"proving LANES = {lanes} with smtbmc yices and abc pdr")
         try:
-            result = subprocess.run(["sby", "-j", "2", "-f", f"{job}.sby"], cwd=build, capture_output=True, text=True)
+            result = subprocess.run(["sby", "-j", "2", "-f", f"{job}.sby"], cwd=folder, capture_output=True, text=True)
         except FileNotFoundError:
             sys.exit(f"{NAME}: sby is not installed")
-        (build / f"{job}.log").write_text(result.stdout + result.stderr)
+        (folder / f"{job}.log").write_text(result.stdout + result.stderr)
 
         # Report failures from reset, but not the induction's own traces
         verdicts = []
@@ -143,7 +149,7 @@ def main():
             if "DONE (" in line or "Assert failed" in line or ("failed assertion" in line and " step " in line):
                 say(f"{task} {message}")
         if result.returncode != 0 or len(verdicts) != 2 or not all(line.startswith("DONE (PASS") for line in verdicts):
-            say(f"LANES = {lanes} not proved, see {job}.log")
+            say(f"LANES = {lanes} not proved, see {job}/{job}.log")
             failed = True
 
     if failed:
