@@ -218,7 +218,8 @@ The latency of a pixel is counted in ``clk`` rising edges, from the edge
 that transfers its flow beat to the edge that transfers its output beat. The
 specification bounds it at 16 cycles for every pixel whose group, and every
 group ahead of it in the pipeline, meets no bank conflict and no forced fill
-write while ``out_tready`` stays high (section Latency and rate of the
+write, while ``out_tready`` is high at every ``clk`` edge from the transfer
+of its flow beat to that of its output beat (section Latency and rate of the
 cortege-viu specification). On the rebanked design at ``LANES`` = 3, the
 worst such latency that the testbench measured in the sign-off bench runs
 ``latency`` and ``workload`` is 14 cycles (figure ``bench_latency_cycles``).

@@ -101,6 +101,23 @@ rest for the extra cycle of a beat's second group with ``LANES`` = 3.
 ``out_tready`` drives only the output registers (the data register through
 a clock gate), the read pointer and the registered credit return.
 
+A beat can leave only after every beat ahead of it, so a beat taken as a
+stall of ``out_tready`` ends must find at most 15 beats ahead to leave
+within 16 cycles. The credit count does not show that on its own. Its
+register lags the FIFO read by a cycle, while the beat in the output
+register leaves at the edge that takes the new beat, and G can take a
+credit at the edge that raises ``flow_tready``. With the admission patch
+(``eco/admission``) ``flow_tready`` counts the credit that returns at the
+next edge (``popped``) and keeps back one credit while G holds a group
+that reserves one. In steady state both terms are 1 and cancel, so the
+steady latency and the rates are those of the credit rule alone.
+
+The four-lane derivative carries the admission patch. The three-lane
+configurations do not, and they exceed the bound when the lanes keep up
+with the output, which they do on strips of 1, 2, 3, 5, 6 and 9 columns,
+where a row takes as many groups as output beats. A beat taken as a stall
+ends then takes 17 cycles, which the release notes list as open.
+
 Datapath units
 --------------
 

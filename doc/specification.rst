@@ -292,10 +292,12 @@ Latency and rate
 The latency of a pixel is the number of ``clk`` rising edges from the edge at
 which its flow beat is transferred to the edge at which its output beat is
 transferred. It is at most 16 for every pixel whose group, and every group
-ahead of it in the pipeline, meets no conflict and no forced write while
-``out_tready`` stays high. Lanes work on groups of ``LANES`` adjacent pixels
-of one row. A group never spans two rows, and a group at a row end, or formed
-when no further flow beat is waiting, issues with its missing lanes masked.
+ahead of it in the pipeline, meets no conflict and no forced write, while
+``out_tready`` is high at every ``clk`` edge from the transfer of its flow
+beat to that of its output beat. Lanes work on groups of ``LANES`` adjacent
+pixels of one row. A group never spans two rows, and a group at a row end, or
+formed when no further flow beat is waiting, issues with its missing lanes
+masked.
 
 On strips of 128 columns, with the fill streams always valid and
 ``out_tready`` always high, the block sustains at least 0.8 pixels per lane

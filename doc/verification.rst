@@ -422,9 +422,9 @@ Run ``python3 tests/formal/blend_quotient.py BUILD_DIR`` to repeat the proof
 for mutant 102, and ``python3 tests/formal/abort_marker.py BUILD_DIR`` for
 mutant 22 of the four-lane draw, or ``make formal`` for both. Each script
 derives its copies from the RTL and stops if the lines that it changes have
-moved. The second takes the RTL of release 1.2 and checks that line 407 of
-the flow ingress still holds the load of the close flag that the mutation
-report names.
+moved. The second takes the four-lane derivative's RTL, release 1.2 with
+the admission patch, and checks that line 408 of the flow ingress still
+holds the load of the close flag that the mutation report names.
 
 The four-lane derivative's sign-off run draws its mutants from the RTL as
 Yosys reads it at ``LANES`` = 4, so its numbers differ from those above. It
@@ -437,7 +437,7 @@ caught 27 of 30 of the general draw (90%) and 18 of 20 of the control draw
 * 100 of its control draw is the stale slot of 97 above, in lane 2.
 
 The fifth, 22 of the general draw, is listed in the mutation report as
-``viu_flow_ingress.v:407: ingress.group_close stuck at 0 in 'if (group_free)
+``viu_flow_ingress.v:408: ingress.group_close stuck at 0 in 'if (group_free)
 begin', in the logic of ingress.group_close``. The value that the close flag
 of G keeps while G is not loaded is 0, so the flag clears one cycle after G
 is loaded unless G issues in that cycle. Only the abort marker sets the
@@ -449,9 +449,9 @@ flow beat or the rest of a row, and a row always starts a new beat, so no
 output beat is open when a marker arrives and it has nothing to close.
 
 ``tests/formal/abort_marker.py`` proves this. It applies the release 1.2
-RTL patch to a copy of the RTL, derives from it an unmutated and a mutated
-copy of the flow ingress and places each with its own group pipeline and
-output stage. Both copies share every input but the lane results of slots
+RTL patch and the admission patch to a copy of the RTL, derives from it an
+unmutated and a mutated copy of the flow ingress and places each with its
+own group pipeline and output stage. Both copies share every input but the lane results of slots
 without pixels, and start from zeros with the core reset asserted in the
 first cycle. Both k-induction (smtbmc with Yices,
 depth 16) and PDR (ABC) prove that in every cycle after that:
@@ -663,6 +663,65 @@ seed 1 also has the most residency stalls. The ten seeds average 0.846.
 ``make lanes4-narrow-seeds-selftest`` holds the five runs to 0.85, and
 seeds 1, 3 and 5 then fail.
 
+Stall run
+---------
+
+The four-lane derivative's bench is the release 1.2 bench with
+``eco/admission/bench.patch`` applied in ``build/lanes4/tree``. It adds the
+run ``stall_latency``, which also ends every ``latency`` run there, since
+the sign-off command takes at most 12 runs. The run holds a pixel to 16
+cycles when ``out_tready`` was high at every edge from ``t0`` to ``t1``, in
+place of the 64 cycles before ``t0`` of the latency monitor's fourth rule,
+which stays for every other run. The flow is zero, so no lanes conflict,
+and the fill runs to its limit before the flow starts, so no write is
+forced.
+
+* At 128 columns ``out_tready`` falls for each length from 1 to 20 cycles,
+  each followed by 60 cycles high, then in six bursts of stalls with short
+  gaps, first with the flow at full rate throughout and then with the flow
+  paused for 32 cycles and run for 40 before each burst. At full rate a
+  backlog of 13 beats stays after the first stall, and the pause lets the
+  stalls start from the steady 12.
+* On a strip of 9 columns, where a row takes as many groups as output beats
+  at either lane count, the fill runs ahead again before each stall, and
+  ``out_tready`` falls after 10, 12 or 14 cycles of full-rate flow for each
+  length from 1 to 20.
+
+The run fails on a pixel over 16 cycles, on one that measures none and
+when the flow runs out before the last stall. ``make lanes3-stall`` runs
+it at three lanes on the release 1.2 RTL, which the three-lane
+configurations carry, and ``make lanes3-stall-admission`` on the admission
+patch at three lanes:
+
+===================================== ========= ============== ==================
+RTL                                   ``LANES`` worst latency  result
+===================================== ========= ============== ==================
+release 1.2                           4         17 cycles      fails, 21 errors
+release 1.2 with the admission patch  4         16 cycles      passes
+release 1.2                           3         17 cycles      fails, 4 errors
+release 1.2 with the admission patch  3         15 cycles      passes
+===================================== ========= ============== ==================
+
+Every other run of the derivative prints the same figures with and without
+the admission patch, and so do ``lanes4-narrow`` and the narrow runs at
+seeds 1 to 10. The logs differ only in runs in which ``out_tready`` was
+low. A probe outside the bench drove random stall bursts on seeds 1 to 24
+at 128 columns. The patched RTL at four lanes and the release 1.2 RTL at
+three lanes stayed within 16 cycles, and the release 1.2 RTL at four lanes
+reached 17 on each of the eight seeds tried. A review of the rule swept the strip width from 1 to 17
+and 24, 33, 61, 64, 127 and 128 columns at four lanes and found no pixel
+over 16, and at three lanes found 17 cycles on the release 1.2 RTL at 1,
+2, 3, 5, 6 and 9 columns.
+
+These are weaknesses of the run:
+
+* The stall patterns are fixed, and the seed moves only the phase of
+  ``fill_clk``. Random stalls were run only in the probe.
+* The flow is zero and the fill far ahead, so stalls next to conflicts,
+  forced writes or resets are held only to the monitor's 64-cycle rule.
+* Only 128 and 9 columns are run. The other widths were run only in the
+  review.
+
 What is not covered
 -------------------
 
@@ -752,9 +811,11 @@ skid holds flow beats only while G holds a group, and ``!group_valid``
 therefore implies ``beats == 0``. Both k-induction and PDR proved this on a
 copy of the flow ingress with every input free, at both ``LANES`` values, so
 no stimulus can catch that mutant. ``tests/formal/apply_drained.py`` repeats
-this proof on the flow ingress of the doubly patched RTL, which is the same
-file as in the frozen and the release 1.2 RTL, and proves the term redundant
-at ``LANES`` = 3 and 4 by k-induction and PDR in about 3 seconds. ``make
+this proof at ``LANES`` = 3 on the flow ingress of the doubly patched RTL,
+which is the same file as in the frozen and the release 1.2 RTL, and at
+``LANES`` = 4 on that of the four-lane derivative, with the admission
+patch. k-induction and PDR prove the term redundant at both in about 5
+seconds. ``make
 formal`` runs it. With ``--mutant no-group`` it drops ``!group_valid``
 instead and must fail, which ``make formal-selftest`` checks.
 
