@@ -172,15 +172,15 @@ leaves, and the write data is launched later instead. The stage finds the
 clock gates of the bank write-buffer words behind each macro's ``wd_in``
 pins and puts a ``BUFx4f`` ahead of each gate's clock pin, one at a time,
 until the write data meets 15 ps of hold at FF or a buffer gains nothing.
-Each buffer delays the words by about 9 ps at FF, and 78 buffers in all
-serve the eight macros. The write data keeps over 360 ps of setup slack at
-SS. The address and control inputs, launched from undelayed registers, get
+Each buffer delays the words by about 9 ps at FF, and 70 buffers in all
+serve the eight macros on the release 1.8 layout (78 on that of release
+1.3). The write data keeps over 280 ps of setup slack at SS. The address and control inputs, launched from undelayed registers, get
 a few hold buffers each.
 
-On the derivative's final layout ``make measure`` reads the ``clk``
-registers at 205.4 to 324.6 ps at SS (mean 235.7 ps), the latest being the
-delayed words, and the macros at 212.2 to 218.3 ps. The ``fill_clk``
-registers arrive at 157.1 to 164.2 ps. The final layout holds 3,256 hold
-buffers: 1,960 behind input ports, 505 on scan links, 368 at the macros'
-inputs and the rest on data paths between leaves. The run record of the
+On the derivative's final layout of release 1.8 ``make measure`` reads the
+``clk`` registers at 220.3 to 337.5 ps at SS (mean 245.7 ps) and the macros
+at 217.6 to 224.6 ps. The ``fill_clk`` registers arrive at 151.6 to 159.3
+ps. The final layout holds 3,019 hold buffers: 1,996 behind input ports,
+551 on scan links, 156 at the macros' inputs and the rest on data paths
+between leaves. The run record of the
 derivative's macro hold gives the trials.

@@ -504,3 +504,39 @@ findings H1 to H3, all fixed in the plan before the derivative was built.
        floor.
      - the floorplan step's own stop on a narrow channel and the floorplan
        check (channels of 18.22 to 18.27 um)
+
+The admission patch of release 1.8 had a review of its own, which worked
+the credit count through cycle by cycle and ran stall patterns against the
+patched and the release 1.2 RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - At three lanes, on a strip of 3 columns with the fill far ahead,
+       ``out_tready`` low at 5 edges after 12 cycles of full-rate flow: the
+       beat taken at the first edge with ``out_tready`` high again has 16
+       output beats ahead and leaves after 17 cycles. A row takes as many
+       groups as output beats at 1, 2, 3, 5, 6 and 9 columns, and all six
+       widths fail. The first version of the patch applied the rule at four
+       lanes alone, and the stall run ran only at 128 columns.
+     - high
+     - The patch applies the rule at every lane count, and the stall run
+       adds a 9-column strip. The three-lane configurations do not carry
+       the patch yet, which is open (release notes, release 1.8).
+     - ``make lanes3-stall`` (release 1.2 RTL, fails at 17 cycles) and
+       ``make lanes3-stall-admission`` (passes at 15); the stall run in the
+       four-lane derivative's ``latency`` run
+   * - A2
+     - The microarchitecture and the RTL comment placed G's credit at the
+       edge that takes the new beat, one edge late, and called the
+       returning credit held back where it is added to the count.
+     - low
+     - Both describe the count as the RTL forms it.
+     - the microarchitecture, section Output FIFO

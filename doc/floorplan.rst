@@ -39,16 +39,16 @@ gets its own outline.
 quantity                       ``LANES`` = 3,    ``LANES`` = 4,    ``LANES`` = 3,    ``LANES`` = 4,
                                first build       first build       current build     derivative
 ============================== ================= ================= ================= =================
-synthesized cell area          7,759 um2         9,154 um2         8,606 um2         10,255 um2
+synthesized cell area          7,759 um2         9,154 um2         8,606 um2         10,266 um2
 macro area (8 x 16.72 x 84 um) 11,236 um2        11,236 um2        11,236 um2        11,236 um2
-core area                      35,230 um2        37,782 um2        36,954 um2        39,804 um2
-core width x height            229.72 x 153.36   237.98 x 158.76   235.98 x 156.60   244.89 x 162.54
-die width x height             234.04 x 157.68   242.30 x 163.08   238.14 x 158.76   247.05 x 164.70
-starting utilization           53.9%             54.0%             53.7%             54.0%
-macro channel                  19.99 um          22.05 um          21.46 to 21.51 um 23.73 um
-fill strip above the halos     15.52 um          14.44 um          15.52 um          14.98 um
+core area                      35,230 um2        37,782 um2        36,954 um2        40,069 um2
+core width x height            229.72 x 153.36   237.98 x 158.76   235.98 x 156.60   245.70 x 163.08
+die width x height             234.04 x 157.68   242.30 x 163.08   238.14 x 158.76   247.86 x 165.24
+starting utilization           53.9%             54.0%             53.7%             53.7%
+macro channel                  19.99 um          22.05 um          21.46 to 21.51 um 23.89 to 23.94 um
+fill strip above the halos     15.52 um          14.44 um          15.52 um          15.52 um
 south band below the halos     49.84 um          56.32 um          53.08 um          59.56 um
-placed utilization             57.6%             57.8%             56.9%             57.4%
+placed utilization             57.6%             57.8%             56.9%             57.0%
 ============================== ================= ================= ================= =================
 
 The first builds held the core, not the die, at 1.5:1, with a 2.16 um
@@ -58,10 +58,11 @@ the whole library), so its synthesized cell area is 11% above the first
 ``LANES`` = 3 build. The die of 37,807 um2 meets the specification's goal of
 at most 38,000 um2.
 
-The four-lane derivative is the release 1.2 RTL, curve scale included, at
-``LANES`` = 4 on the same library. Its floorplan step derives the last column
-from its own netlist with no figure changed. Its die of 40,689 um2 meets the
-specification's goal of at most 42,000 um2 for that build.
+The four-lane derivative is the release 1.2 RTL, curve scale included, with
+the admission patch, at ``LANES`` = 4 on the same library. Its floorplan
+step derives the last column from its own netlist with no figure changed.
+Its die of 40,956 um2 meets the specification's goal of at most 42,000 um2
+for that build.
 
 The placed utilization counts every cell, tap and macro after scan, repair
 and detailed placement.
@@ -108,7 +109,7 @@ channels, whose rows are 16 um wide or more after the halos.
 
 The south band is whatever the core height leaves below the macro row, so it
 grows with the build. At four lanes it is 59.56 um high, 6.5 um more than at
-three lanes, and 244.89 um wide. It holds the fourth lane's address unit,
+three lanes, and 245.70 um wide. It holds the fourth lane's address unit,
 filters, occlusion and blend units, and each image's crossbar now selects
 four lanes' taps from its four banks. The derivative's placed picture (see
 its run record) shows the lane logic south of the macro row and in the four

@@ -502,19 +502,21 @@ Four-lane derivative
 --------------------
 
 Release 1.3 adds ``viu_lanes4``, the release 1.2 function at ``LANES`` = 4
-on an outline of its own. Its ports, beat formats, clocks, modes, port
+on an outline of its own, and release 1.8 gives it the admission patch of
+the flow ingress. Its ports, beat formats, clocks, modes, port
 budgets and scan ports are those of ``viu``, so the interface description
 and the notes above hold for it, with these differences:
 
 ==================================== ======================== ========================
 figure                               ``viu`` (release 1.2)    ``viu_lanes4``
 ==================================== ======================== ========================
-outline                              238.14 x 158.76 um       247.05 x 164.70 um
+outline                              238.14 x 158.76 um       247.86 x 165.24 um
 peak rate                            3 pixels a cycle         4 pixels a cycle
 sustained rate, 128-column strips    0.957 a lane             0.969 a lane
-worst conflict-free latency          14 cycles                12 cycles
-power at SS                          91.00 mW                 97.01 mW
-static drop, VDD and VSS, SS         8.04 and 9.57 mV         7.67 and 10.13 mV
+worst conflict-free latency, steady  14 cycles                12 cycles
+same, beat taken as a stall ends     17 cycles, narrow strips 16 cycles
+power at SS                          91.00 mW                 96.94 mW
+static drop, VDD and VSS, SS         8.04 and 9.57 mV         9.19 and 10.47 mV
 scan chains on ``clk``, flops        13 of 705                13 of 792 to 793
 ==================================== ======================== ========================
 

@@ -139,14 +139,14 @@ of it in the standard cells, with the same drop on both nets.
 Release 1.0, measured the same way at SS, drew 91.12 mW, 19.85 mW of it in
 the standard cells, and dropped 8.01 mV on VDD and 9.49 mV on VSS.
 
-The four-lane derivative's sign-off run, on its own workload run, gives
-97.01 mW, 71.72 mW of it the macros and 25.28 mW the standard cells: 3.33
-mW in the clock trees, 9.51 mW in the registers and 12.45 mW in the logic.
-Leakage is 1.96 mW. Its grid is built by the same script from its own
-macro row, which spaces the M9 straps at 20.41 um per net (three lanes:
-19.67 um), again with twelve pairs. The worst static drop is 7.67 mV on VDD
-(1.22%) and 10.13 mV on VSS (1.61%). These figures are estimates for the
-same reason as above.
+The four-lane derivative's sign-off run (release 1.8, with the admission
+patch), on its own workload run, gives 96.94 mW, 71.74 mW of it the macros
+and 25.20 mW the standard cells: 3.24 mW in the clock trees, 9.55 mW in the
+registers and 12.42 mW in the logic. Leakage is 1.96 mW. Its grid is built
+by the same script from its own macro row, which spaces the M9 straps at
+20.48 um per net (three lanes: 19.67 um), again with twelve pairs. The
+worst static drop is 9.19 mV on VDD (1.46%) and 10.47 mV on VSS (1.66%).
+These figures are estimates for the same reason as above.
 
 The 1.1 GHz speed grade, on the same workload run at 0.909 ns, draws 100.30
 mW at SS, 78.26 mW of it the macros (their Liberty figures and the 6.6 mW

@@ -3,9 +3,93 @@ Release notes
 
 ``viu`` is the view interpolation unit of a stereo 360 camera processor, one
 flat ASAP7 block at 1.0 GHz with eight ``fakeram_256x128`` memories and
-``LANES`` = 3 lanes. From release 1.2 on, each release adds a configuration
-beside those of the releases before it, and one ``make signoff`` rebuilds
-and signs off every configuration. The newest release comes first.
+``LANES`` = 3 lanes. Releases 1.2 to 1.7 each add a configuration beside
+those of the releases before it, release 1.8 mends the four-lane one, and
+one ``make signoff`` rebuilds and signs off every configuration. The newest
+release comes first.
+
+Release 1.8: four-lane admission
+--------------------------------
+
+.. image:: ../runs/lanes4_final.png
+   :width: 360
+   :alt: routed four-lane derivative with the admission patch
+
+Release 1.8 mends the flow admission of ``viu_lanes4``. At four lanes a
+beat leaves as fast as one enters, and a flow beat taken as a stall of
+``out_tready`` ended could wait behind 16 beats and leave after 17 cycles,
+although ``out_tready`` stayed high from its transfer on. The admission
+patch (``eco/admission``) counts the credit that returns at the next edge
+and keeps back the one that G can take, so at most 15 beats are ahead of a
+new beat. It applies after the release 1.2 patches, in the derivative's
+own tree, so no other configuration takes any of its inputs. The
+derivative was laid out again from synthesis with no setting changed and
+signed off. The picture is that layout (``make lanes4-picture-final``).
+
+The specification's latency bound now reads with ``out_tready`` high at
+every ``clk`` edge from the transfer of a pixel's flow beat to that of its
+output beat. The derivative's bench ends every ``latency`` run with the
+stall run, which holds every such pixel to 16 cycles after stalls of 1 to
+20 cycles at 128 and 9 columns. The release 1.2 RTL fails it at 17 cycles,
+the patched RTL passes at 16.
+
+Its targets against release 1.3, from ``make lanes4-signoff`` on the
+sources of commit e35759b (run record ``lanes4_admission``). Timing, power
+and drop are at SS, hold at FF, and the drop is given for VDD and VSS:
+
+========================= ============== ================ =================
+target                    limit          release 1.3      release 1.8
+========================= ============== ================ =================
+setup at SS, mode func    met            +42.3 ps         +46.5 ps
+hold at FF                met            +9.2 ps          +7.6 ps
+scan shift setup at SS    met            +321.7 ps        +301.9 ps
+synthesized cells         120,000        69,326           69,475
+placed cells              own limit      76,861 (78,000)  76,321 (78,000)
+hold buffers              own limit      3,214 (3,400)    3,019 (3,400)
+outline, 1.5:1            42,000 um2     40,689 um2       40,956 um2
+static IR drop            3% a rail      1.22%, 1.61%     1.46%, 1.66%
+power                     no limit       97.01 mW         96.94 mW
+port register skew        50 ps          28.9 ps          23.6 ps
+latency, steady           16 cycles      12 cycles        12 cycles
+latency after a stall     16 cycles      17 cycles        16 cycles
+rate, W = 128             at least 0.8   0.969            0.969
+rate, narrow strips       0.8 W / 80,    0.945, 0.820,    0.945, 0.820,
+                          at most 0.8    0.707            0.707
+coverage, lines, branches 90%            99.3%, 97.9%     99.3%, 97.9%
+mutants, general, control 85%, 70%       90%, 90%         90%, 90%
+DRC and LVS               clean          clean            clean
+sign-off                  SIGNOFF PASS   SIGNOFF PASS     SIGNOFF PASS
+========================= ============== ================ =================
+
+The narrow rates are at 104, 80 and 64 columns. What changed for it:
+
+* ``build/lanes4/tree`` is the release 1.2 tree with ``eco/admission``
+  applied, and ``designs/viu_lanes4.json`` names its sources.
+* The abort marker proof of mutant 22 and the apply proof at four lanes
+  now derive their copies from the patched RTL. The survivors of the
+  derivative's mutation draw are those of release 1.3, and mutant 22 lies
+  at line 408 of the flow ingress.
+* ``make lanes3-stall`` runs the stall run at three lanes on the release
+  1.2 RTL and fails at 17 cycles, and ``make lanes3-stall-admission`` runs
+  it on the patched RTL at three lanes and passes at 15. Neither is in CI
+  or ``make signoff``.
+
+The other seven configurations are unchanged, and their figures are those
+of the release run at commit 8926d36. No whole ``make signoff`` has run
+since.
+
+Open on release 1.8, none of it pending at sign-off:
+
+* The three-lane configurations do not carry the admission patch. On
+  strips of 1, 2, 3, 5, 6 or 9 columns, where a row takes as many groups
+  as output beats, a flow beat taken as a stall of ``out_tready`` ends can
+  take 17 cycles, over the specification's bound of 16 (``make
+  lanes3-stall``). The patch holds it to 15 at three lanes in simulation
+  with the same rates, but carrying it changes the logic of all seven
+  configurations, each of which then needs a new layout, its ECOs derived
+  again and a new sign-off.
+* Detailed routing of the derivative started with 17 gcell edges over the
+  router's reserve, not with none, and closed with no violation.
 
 Release 1.7: the compact outline
 --------------------------------
@@ -630,10 +714,6 @@ None of it is pending at sign-off.
 Release 1.3: the four-lane derivative
 -------------------------------------
 
-.. image:: ../runs/lanes4_final.png
-   :width: 360
-   :alt: routed four-lane derivative, same floorplan scheme on a wider die
-
 ``viu_lanes4`` is the release 1.2 function, curve scale included, at
 ``LANES`` = 4: the frozen RTL with ``eco/rtl.patch`` applied, synthesized,
 floorplanned, placed, clock-tree built, routed, filled, merged to GDS and
@@ -642,8 +722,8 @@ locked limits. It gives a third more peak pixel rate at the same clock.
 ``make lanes4-TARGET`` runs any target of the block on it, in
 ``build/lanes4``, and its only own flow setting is in
 ``flow/settings_lanes4.tcl``. Release 1.1's layout and the 1.2 ECO rebuild
-bit for bit beside it. The picture is its final layout, drawn as that of
-the block (``make picture-final``).
+bit for bit beside it. Release 1.8 gave it the admission patch and a new
+layout, whose picture is in that release's section.
 
 The derivative is signed off: ``SIGNOFF PASS`` with 30 checks passed,
 record included, and every project check passing, in the release run at

@@ -59,6 +59,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `compact`_ placement     placement     +83.7 ps  0         n/a      not routed not run    21,219 um2 (64%)
 `compact`_ routed        sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
 `release_1_7`_           sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
+`lanes4_admission`_      sign-off      +46.5 ps  0         +7.6 ps  17 edges   0          23,063 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -87,6 +88,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_6: release_1_6.rst
 .. _compact: compact.rst
 .. _release_1_7: release_1_7.rst
+.. _lanes4_admission: lanes4_admission.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -152,7 +154,12 @@ routed layout, which is the adopted one. ``release_1_7`` is the release run
 of all eight configurations, with the six sets of views, its repetition on
 a replaced machine and the CI trials there; its row is the compact's.
 ``route_first`` routed the earlier ``LANES`` = 3 placement from its LEF
-views alone, without a clock tree or timing.
+views alone, without a clock tree or timing. ``lanes4_admission`` records the
+admission patch of release 1.8 on the four-lane derivative: the failing
+stall run, the fix, its layout from synthesis and its sign-off run, which
+is the derivative's current layout. Its overflow is counted as the
+compact's. ``lanes4_final.png`` is now that layout, drawn by ``make
+lanes4-picture-final``.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole
 sign-off run of each configuration, written by ``signoff run --record``. ``final_picture.png`` is
