@@ -71,19 +71,19 @@ viu_lanes4,bench_latency_cycles,12
 viu_lanes4,bench_pixels_per_lane_cycle,0.9691
 viu_lanes4,bench_workload_end_ns,3544.5
 viu_lanes4,bench_workload_start_ns,375.5
-viu_lanes4,cell_area_um2,11880.4
-viu_lanes4,core_area_um2,39804.4
-viu_lanes4,die_area_um2,40689.1
+viu_lanes4,cell_area_um2,11827.5
+viu_lanes4,core_area_um2,40068.8
+viu_lanes4,die_area_um2,40956.4
 viu_lanes4,excepted_endpoints,8744
 viu_lanes4,exceptions,11
-viu_lanes4,hold_slack_ns,0.009162
+viu_lanes4,hold_slack_ns,0.007639
 viu_lanes4,max_delays_ns,1
 viu_lanes4,period_ns,1
-viu_lanes4,power_mw,97.0068
-viu_lanes4,setup_slack_ns,0.042349
-viu_lanes4,synth_cells,69326
+viu_lanes4,power_mw,96.9395
+viu_lanes4,setup_slack_ns,0.046535
+viu_lanes4,synth_cells,69475
 viu_lanes4,timed_endpoints,52144
-viu_lanes4,wire_length_um,506111
+viu_lanes4,wire_length_um,504822
 viu_mem64,bench_latency_cycles,14
 viu_mem64,bench_pixels_per_lane_cycle,0.9567
 viu_mem64,bench_workload_end_ns,4656.5
