@@ -74,9 +74,16 @@ The narrow rates are at 104, 80 and 64 columns. What changed for it:
   it on the patched RTL at three lanes and passes at 15. Neither is in CI
   or ``make signoff``.
 
-The other seven configurations are unchanged, and their figures are those
-of the release run at commit 8926d36. No whole ``make signoff`` has run
-since.
+The other seven configurations take none of the patch's inputs. The release
+run of 1.8, one ``make signoff`` at commit 1d83b06 in a clean checkout with
+the lock beside it and ``build/`` empty, rebuilt and signed off all eight
+configurations in two streams in 2 hours 22 minutes. All eight ended in
+``SIGNOFF PASS`` with nothing pending, every project check passed, the
+four-lane derivative's final DEF was bit for bit that of its run at
+e35759b and the other seven those of the release 1.7 record. ``make views
+views-selftest`` passed in 5 minutes. Memory peaked at 42.3 GB. CI on a
+clean clone of commit 686fbe4 passed all 16 parts in 22 minutes 29
+seconds, with a sign-off run on 8 cores beside it (release record).
 
 Open on release 1.8, none of it pending at sign-off:
 

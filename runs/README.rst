@@ -60,6 +60,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `compact`_ routed        sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
 `release_1_7`_           sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
 `lanes4_admission`_      sign-off      +46.5 ps  0         +7.6 ps  17 edges   0          23,063 um2 (58%)
+`release_1_8`_           sign-off      +46.5 ps  0         +7.6 ps  17 edges   0          23,063 um2 (58%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -89,6 +90,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _compact: compact.rst
 .. _release_1_7: release_1_7.rst
 .. _lanes4_admission: lanes4_admission.rst
+.. _release_1_8: release_1_8.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -159,7 +161,9 @@ admission patch of release 1.8 on the four-lane derivative: the failing
 stall run, the fix, its layout from synthesis and its sign-off run, which
 is the derivative's current layout. Its overflow is counted as the
 compact's. ``lanes4_final.png`` is now that layout, drawn by ``make
-lanes4-picture-final``.
+lanes4-picture-final``. ``release_1_8`` is the release run of all eight
+configurations at commit 1d83b06, with the six sets of views, and the CI
+trial; its row is the derivative's.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole
 sign-off run of each configuration, written by ``signoff run --record``. ``final_picture.png`` is
