@@ -82,8 +82,8 @@ configurations in two streams in 2 hours 22 minutes. All eight ended in
 four-lane derivative's final DEF was bit for bit that of its run at
 e35759b and the other seven those of the release 1.7 record. ``make views
 views-selftest`` passed in 5 minutes. Memory peaked at 42.3 GB. CI on a
-clean clone of commit 686fbe4 passed all 16 parts in 22 minutes 29
-seconds, with a sign-off run on 8 cores beside it (release record).
+clean clone of commit fe41529 passed all 16 parts in 11 minutes 14
+seconds (release record).
 
 Open on release 1.8, none of it pending at sign-off:
 

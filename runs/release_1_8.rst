@@ -74,12 +74,20 @@ while a sign-off run of the derivative used 8 of the 15 cores beside it::
     ci: 16 passed, 0 failed
 
 The four-lane bench part now holds the stall run, which ends every
-``latency`` run of that bench, the mutants' runs included.
+``latency`` run of that bench, the mutants' runs included. On a clean
+clone of commit fe41529, the records commit of the release run, with
+nothing else running, ``.ci/run`` passed all 16 parts in 11 minutes 14
+seconds, 11 minutes 11 seconds of it ``make ci``::
+
+    ci: lanes4-bench         3    0m03s    9m24s   2.0  PASS
+    ci: eco-bench            3    0m03s    7m58s   2.0  PASS
+    ci: lanes4               3    3m32s    4m33s   2.1  PASS
+    ci: whole run 11m11s
+    ci: 16 passed, 0 failed
 
 Not run
 -------
 
-* CI was not timed on a machine otherwise idle after the admission patch.
 * ``make lanes3-stall``, which fails on the three-lane configurations'
   flow ingress, is outside ``make signoff`` and CI, as is ``make
   lanes3-stall-admission``.
