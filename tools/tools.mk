@@ -117,7 +117,7 @@ sim-unit-%: tests/unit/%_tb.sv
 	@grep -q "$*_tb: PASS" $(SIM_DIR)/$*.log || { echo "simulation: $*_tb did not pass"; exit 1; }
 
 # Run one test of the top-level bench, as sim-TEST
-sim-%:
+sim-%: $(SIM_TB)
 	@mkdir -p $(SIM_DIR)
 	@echo $(RTL_FILES) $(SIM_MODELS) $(SIM_TB) | tr ' ' '\n' > $(SIM_DIR)/viu_tb.f
 	@$(call simulate,$(SIM_DIR)/viu_tb.f,viu_tb,$(SIM_SEED),+test=$* $(SIM_PLUSARGS),$(SIM_DIR)/$*.log)
