@@ -4,6 +4,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Stall run
+# The locked bench takes the stall run as a patch. The block's runs use a
+# patched copy of it, and every patched tree applies the patch last.
+STALL_PATCH = tb/stall_latency.patch
+BENCH_TB = build/bench/tb/viu_tb.sv
+SIM_TB ?= tb/viu_stimulus.sv $(BENCH_TB)
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
@@ -232,11 +239,18 @@ CI_DIR = build/ci
 
 .PHONY: bench mutants signoff sim-all ci ci-bench ci-lanes ci-equivalence ci-early
 
+# Copy and patch the locked bench
+$(BENCH_TB): tb/viu_tb.sv $(STALL_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/viu_tb.sv $@
+	patch -d build/bench -p1 --forward --no-backup-if-mismatch < $(STALL_PATCH)
+
 # Run the testbench and the mutants through the sign-off command
-bench: $(KIT)/config.mk
+bench: $(KIT)/config.mk $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_DIR)/bench
 
-ci-bench: $(KIT)/config.mk
+ci-bench: $(KIT)/config.mk $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 # Prove the placed netlist equal to the RTL
@@ -250,7 +264,7 @@ ci-early: $(R)/early.def
 # Run every bench run in the simulator at one lane count
 BENCH_RUNS = workload latency conflict strips edges weights random reset_core reset_fill reset_both
 
-sim-all:
+sim-all: $(BENCH_TB)
 	$(MAKE) --no-print-directory $(addprefix sim-,$(BENCH_RUNS)) SIM_DIR=build/sim/lanes$(LANES)
 
 # Run the bench at both lane counts, since both must pass
@@ -328,7 +342,7 @@ signoff_stream = ( $(MAKE) --no-print-directory signoff-stream STREAM="$(2)" 2>&
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory $(KIT)/config.mk eco-tree view-select-tree mem64-kit
+	$(MAKE) --no-print-directory $(KIT)/config.mk $(BENCH_TB) eco-tree view-select-tree mem64-kit
 	@echo "signoff: $(SIGNOFF_FIRST) beside $(SIGNOFF_SECOND), logs in $(SIGNOFF_LOGS)"
 	@$(call signoff_stream,first,$(SIGNOFF_FIRST)) & first=$$!; \
 	$(call signoff_stream,second,$(SIGNOFF_SECOND)) & second=$$!; \
@@ -915,6 +929,7 @@ views-selftest: views-without-gds $(VIEWS_PORTS) $(addsuffix -selftest,$(VIEWS_D
 ECO_DIR = build/eco
 ECO_TREE = $(ECO_DIR)/tree
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_TREE_PATCHES = $(ECO_PATCHES) $(STALL_PATCH)
 ECO_SOURCES = rtl/files.f $(shell sed -e 's@//.*@@' -e '/^ *+/d' rtl/files.f) $(wildcard rtl/*.vh) $(wildcard model/*) $(wildcard tb/*)
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 
@@ -923,15 +938,15 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 eco-tree: $(ECO_TREE)/rtl/files.f
 
 # Copy and patch the frozen sources
-$(ECO_DIR)/tree.sum: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
-	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_PATCHES) $(ECO_SOURCES) > $$scratch; \
+$(ECO_DIR)/tree.sum: $(ECO_TREE_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_TREE_PATCHES) $(ECO_SOURCES) > $$scratch; \
 	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
 $(ECO_TREE)/rtl/files.f: $(ECO_DIR)/tree.sum
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp -r rtl model tb $(ECO_TREE)/
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(ECO_TREE_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -1069,10 +1084,10 @@ eco-scales-check:
 	@$(call check_figures,$(ECO_DIR)/sim/scale1/workload.log)
 
 # Four-lane derivative
-# The derivative builds the release 1.2 sources with the admission patches
-# at four lanes, in folders of its own and with its own flow settings. Each target
-# calls make again with the derivative's variables, so it runs the block's
-# own stages and checks.
+# The derivative builds the release 1.2 sources at four lanes, in folders
+# of its own and with its own flow settings. Each target calls make again
+# with the derivative's variables, so it runs the block's own stages and
+# checks.
 LANES4_DIR = build/lanes4
 LANES4_FLOW = $(LANES4_DIR)/flow
 LANES4_SETTINGS = flow/settings_lanes4.tcl
@@ -1081,26 +1096,20 @@ LANES4_THREADS ?= 8
 LANES4_VIEWS ?= build/views_lanes4
 LANES4_NETSIM = $(LANES4_DIR)/netsim
 
-# Flow admission
-# The derivative's sources take the admission patches after the release
-# 1.2 patches, in a tree of their own, so that the release 1.2 tree stays
-# as it is for the three-lane configurations.
+# Sources
+# The derivative takes the release 1.2 tree at four lanes, in a copy of its
+# own, so that its synthesis reads the paths that its layout was built from.
 LANES4_TREE = $(LANES4_DIR)/tree
-LANES4_PATCHES = eco/admission/rtl.patch eco/admission/bench.patch
 
-# Copy and patch the release 1.2 tree
-$(LANES4_DIR)/tree.sum: $(LANES4_PATCHES) $(ECO_DIR)/tree.sum FORCE
-	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(LANES4_PATCHES) $(ECO_DIR)/tree.sum > $$scratch; \
+# Copy the release 1.2 tree
+$(LANES4_DIR)/tree.sum: $(ECO_DIR)/tree.sum FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_DIR)/tree.sum > $$scratch; \
 	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
 $(LANES4_TREE)/rtl/files.f: $(LANES4_DIR)/tree.sum $(ECO_TREE)/rtl/files.f
 	rm -rf $(LANES4_TREE)
 	mkdir -p $(LANES4_TREE)
 	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(LANES4_TREE)/
-	for patch in $(LANES4_PATCHES); do \
-	  echo "lanes4: applying $$patch"; \
-	  patch -d $(LANES4_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
 	sed -e 's@^+incdir+rtl@+incdir+$(LANES4_TREE)/rtl@' -e 's@^rtl/@$(LANES4_TREE)/rtl/@' rtl/files.f > $@
 
 # Own limits of the measurements, derived in the derivative's run record
@@ -1234,38 +1243,39 @@ lanes4-views: $(LANES4_TREE)/rtl/files.f
 lanes4-views-selftest: $(LANES4_TREE)/rtl/files.f
 	$(LANES4_MAKE) views-selftest
 
-# Stall run at three lanes
-# The three-lane configurations carry the release 1.2 ingress without the
-# admission patch, and miss the latency bound after an output stall on
-# narrow strips. lanes3-stall runs the stall run at three lanes on those
-# sources and fails, and lanes3-stall-admission runs it on the admission
-# patch at three lanes. Neither is part of CI or make signoff.
-LANES3_STALL_DIR = build/lanes3_stall
-LANES3_STALL_TREE = $(LANES3_STALL_DIR)/tree
+# Stall run self-test
+# The stall run must fail at three lanes on the sources without the
+# admission rule, which tests/cases/admission_removed.patch takes out of a
+# copy of the release 1.2 tree.
+STALL_SELFTEST_DIR = build/stall_selftest
+STALL_SELFTEST_TREE = $(STALL_SELFTEST_DIR)/tree
+STALL_SELFTEST_PATCH = tests/cases/admission_removed.patch
 
-$(LANES3_STALL_DIR)/tree.sum: eco/admission/bench.patch $(ECO_DIR)/tree.sum FORCE
-	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum eco/admission/bench.patch $(ECO_DIR)/tree.sum > $$scratch; \
+$(STALL_SELFTEST_DIR)/tree.sum: $(STALL_SELFTEST_PATCH) $(ECO_DIR)/tree.sum FORCE
+	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(STALL_SELFTEST_PATCH) $(ECO_DIR)/tree.sum > $$scratch; \
 	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
-$(LANES3_STALL_TREE)/rtl/files.f: $(LANES3_STALL_DIR)/tree.sum $(ECO_TREE)/rtl/files.f
-	rm -rf $(LANES3_STALL_TREE)
-	mkdir -p $(LANES3_STALL_TREE)
-	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(LANES3_STALL_TREE)/
-	patch -d $(LANES3_STALL_TREE) -p1 --forward --no-backup-if-mismatch < eco/admission/bench.patch
-	sed -e 's@^+incdir+rtl@+incdir+$(LANES3_STALL_TREE)/rtl@' -e 's@^rtl/@$(LANES3_STALL_TREE)/rtl/@' rtl/files.f > $@
+$(STALL_SELFTEST_TREE)/rtl/files.f: $(STALL_SELFTEST_DIR)/tree.sum $(ECO_TREE)/rtl/files.f
+	rm -rf $(STALL_SELFTEST_TREE)
+	mkdir -p $(STALL_SELFTEST_TREE)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/model $(ECO_TREE)/tb $(STALL_SELFTEST_TREE)/
+	patch -d $(STALL_SELFTEST_TREE) -p1 --forward --no-backup-if-mismatch < $(STALL_SELFTEST_PATCH)
+	sed -e 's@^+incdir+rtl@+incdir+$(STALL_SELFTEST_TREE)/rtl@' -e 's@^rtl/@$(STALL_SELFTEST_TREE)/rtl/@' rtl/files.f > $@
 
-# $(call stall_run,TREE,FOLDER) runs the stall run at three lanes on a tree
-stall_run = $(MAKE) --no-print-directory LANES=3 RTL_LIST=$(1)/rtl/files.f \
-	SIM_MODELS="$(wildcard $(1)/model/*.v $(1)/model/*.sv)" SIM_TB="$(wildcard $(1)/tb/*.sv)" SIM_DIR=$(2) sim-stall_latency; \
-	status=$$?; grep -h "^stall_latency: worst" $(2)/stall_latency.log; exit $$status
+.PHONY: stall-selftest
 
-.PHONY: lanes3-stall lanes3-stall-admission
-
-lanes3-stall: $(LANES3_STALL_TREE)/rtl/files.f
-	@$(call stall_run,$(LANES3_STALL_TREE),$(LANES3_STALL_DIR)/sim)
-
-lanes3-stall-admission: $(LANES4_TREE)/rtl/files.f
-	@$(call stall_run,$(LANES4_TREE),$(LANES3_STALL_DIR)/admission)
+stall-selftest: $(STALL_SELFTEST_TREE)/rtl/files.f
+	@if $(MAKE) --no-print-directory LANES=3 RTL_LIST=$(STALL_SELFTEST_TREE)/rtl/files.f \
+	    SIM_MODELS="$(wildcard $(STALL_SELFTEST_TREE)/model/*.v $(STALL_SELFTEST_TREE)/model/*.sv)" \
+	    SIM_TB="$(wildcard $(STALL_SELFTEST_TREE)/tb/*.sv)" SIM_DIR=$(STALL_SELFTEST_DIR)/sim \
+	    sim-stall_latency > $(STALL_SELFTEST_DIR)/run.log 2>&1; then \
+	  echo "stall-selftest: the stall run passed the sources without the admission rule"; exit 1; \
+	elif grep -q "^stall_latency: worst 17 cycles" $(STALL_SELFTEST_DIR)/sim/stall_latency.log; then \
+	  echo "stall-selftest: the stall run failed without the admission rule, as it must:"; \
+	  grep -E "stall_latency: W .*(lead|stalls 1 to 20)|^stall_latency: worst" $(STALL_SELFTEST_DIR)/sim/stall_latency.log; \
+	else \
+	  tail -n 20 $(STALL_SELFTEST_DIR)/run.log; echo "stall-selftest: the stall run failed for another reason"; exit 1; \
+	fi
 
 # Release 1.4 view select
 # The second patch set applies after the release 1.2 patches, to a copy of
@@ -1273,7 +1283,8 @@ lanes3-stall-admission: $(LANES4_TREE)/rtl/files.f
 # as they are.
 VIEW_SELECT_DIR = build/view_select
 VIEW_SELECT_TREE = $(VIEW_SELECT_DIR)/tree
-VIEW_SELECT_PATCHES = $(ECO_PATCHES) eco/view_select/rtl.patch eco/view_select/model.patch eco/view_select/bench.patch
+VIEW_SELECT_PATCHES = $(ECO_PATCHES) eco/view_select/rtl.patch eco/view_select/model.patch eco/view_select/bench.patch \
+	$(STALL_PATCH)
 
 .PHONY: view-select-tree
 

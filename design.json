@@ -59,7 +59,7 @@
     "files": [
       "model/viu_model.sv",
       "tb/viu_stimulus.sv",
-      "tb/viu_tb.sv"
+      "build/bench/tb/viu_tb.sv"
     ],
     "inc": [],
     "data": [],

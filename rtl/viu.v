@@ -164,6 +164,7 @@ module viu #(
     wire                forming;
     wire [35:0]         resident;
     wire [4:0]          credits;
+    wire                credit_return;
     wire [64*LANES-1:0] group_flow;
     wire [8*LANES-1:0]  group_column;
     wire [15:0]         group_y;
@@ -200,6 +201,7 @@ module viu #(
         .config_beat   (config_beat),
         .resident      (resident),
         .credits       (credits),
+        .credit_return (credit_return),
         .advance       (advance),
         .forming       (forming),
         .group_flow    (group_flow),
@@ -520,6 +522,7 @@ module viu #(
         .in_cr      (mixed_cr),
         .reserve    (issue_reserve),
         .credits    (credits),
+        .popped     (credit_return),
         .out_tdata  (out_tdata),
         .out_tuser  (out_tuser),
         .out_tlast  (out_tlast),

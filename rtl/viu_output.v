@@ -13,6 +13,7 @@ module viu_output #(
     input  wire [8*LANES-1:0] in_cr,
     input  wire               reserve,
     output reg  [4:0]         credits,
+    output reg                popped,
     output reg  [63:0]        out_tdata,
     output reg                out_tuser,
     output reg                out_tlast,
@@ -180,7 +181,6 @@ module viu_output #(
     end
 
     // Return a credit the cycle after the FIFO read
-    reg        popped;
     wire [4:0] credits_back = credits + {4'd0, popped};
     wire [4:0] credits_used = credits_back - 5'd1;
 

@@ -28,7 +28,7 @@ parts=(
     "flow             3  -j 3 ci-flow ci-equivalence ci-early SIGNOFF_CORES=3"
     "formal           3  formal"
     "formal-selftest  1  formal-selftest"
-    "lanes            1  ci-lanes"
+    "lanes            1  ci-lanes stall-selftest"
     "eco-scales       1  eco-scales eco-scales-selftest"
     "view-select      1  view-select-ci"
     "mem64-bench      1  mem64-figures mem64-figures-selftest mem64-wrapper-mutants mem64-link-selftest"
@@ -38,7 +38,7 @@ parts=(
 # Shared inputs, made first and alone
 # Two make calls that found the kit or a patched tree missing would both
 # build it, and each build empties its folder first.
-shared=(build/kit/config.mk eco-tree view-select-tree mem64-kit)
+shared=(build/kit/config.mk build/bench/tb/viu_tb.sv eco-tree view-select-tree mem64-kit)
 
 cores=${CI_CORES:-$(nproc)}
 limit=${CI_PART_LIMIT:-3600}

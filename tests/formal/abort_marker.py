@@ -40,7 +40,7 @@ def release_tree(build):
     if tree.exists():
         shutil.rmtree(tree)
     shutil.copytree(ROOT / "rtl", tree / "rtl")
-    for name in ("eco/rtl.patch", "eco/admission/rtl.patch"):
+    for name in ("eco/rtl.patch",):
         print(f"{NAME}: applying {name} to a copy of rtl/")
         with open(ROOT / name) as patch:
             subprocess.run(["patch", "-d", str(tree), "-p1", "--forward", "--no-backup-if-mismatch", "--quiet"],

@@ -44,15 +44,13 @@ def patched_ingress(build, folder, patches):
 
 
 def release_ingress(build):
-    # The three-lane configurations build the release 1.2 tree or the view
-    # select's doubly patched one, so one proof serves both only while the
-    # second patch leaves the ingress alone. The four-lane derivative adds
-    # its own admission patch to the release 1.2 tree.
+    # The configurations build the release 1.2 tree or the view select's
+    # doubly patched one, so one proof serves both only while the second
+    # patch leaves the ingress alone.
     single, double = patched_ingress(build, "tree", ["eco/rtl.patch", "eco/view_select/rtl.patch"])
     if single != double:
         sys.exit(f"{NAME}: eco/view_select/rtl.patch now changes {INGRESS}, prove the release 1.2 copy too")
-    four = patched_ingress(build, "tree_lanes4", ["eco/rtl.patch", "eco/admission/rtl.patch"])[-1]
-    return {3: double, 4: four}
+    return {3: double, 4: double}
 
 
 def ingress_with_check(text, mutant):
