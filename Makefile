@@ -952,78 +952,58 @@ $(ECO_TREE)/rtl/files.f: $(ECO_DIR)/tree.sum
 	done
 	sed -e 's@^+incdir+rtl@+incdir+$(ECO_TREE)/rtl@' -e 's@^rtl/@$(ECO_TREE)/rtl/@' rtl/files.f > $@
 
-# Synthesize the patched RTL
-eco-synth: $(ECO_TREE)/rtl/files.f
-	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_TREE)/rtl/files.f SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-# Derive the patch from the frozen layout's netlist
+# Layout of the patched RTL
+# Release 1.2 came as an ECO on the routed release 1.1 layout
+# (eco/derive_patch.py and eco/curve_scale.tcl). Release 1.9 changes the
+# block's own RTL, so the patched tree is laid out from synthesis with the
+# block's settings, in folders of its own, and each target calls make again
+# with its variables.
 ECO_FLOW = $(ECO_DIR)/flow
-ECO_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 ECO_THREADS ?= 8
-
-.PHONY: eco eco-finish
-
-$(ECO_DIR)/frozen.v: $(R)/final.odb flow/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_DEF=$(R)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
-	@test -s $@
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/frozen.v eco/derive_patch.py | $(KIT)/config.mk
-	python3 eco/derive_patch.py $< $@ $(ECO_LIBERTY) 2>&1 | tee $(ECO_DIR)/derive_patch.log
-	@test -s $@
-
-# Apply the patch to the routed 1.1 layout
-ECO_INPUTS = $(R)/final.odb $(ECO_DIR)/patch.tcl $(FLOW_COMMON) flow/constraints.tcl eco/curve_scale.tcl $(SDC_FILES)
-
-$(ECO_FLOW)/eco.sum: $(ECO_INPUTS) FORCE
-	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_INPUTS) > $$scratch; \
-	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
-
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.sum
-	@mkdir -p $(@D)
-	@echo "flow: curve scale ECO"
-	FLOW_RESULTS=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(R)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	  $(PNR) -exit eco/curve_scale.tcl 2>&1 | tee $(ECO_FLOW)/eco.log
-	@test -s $@
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/merge_gds.tcl
-	FLOW_RESULTS=$(ECO_FLOW) tclsh flow/merge_gds.tcl 2>&1 | tee $(ECO_FLOW)/merge_gds.log
-	@test -s $@
-
-eco: $(ECO_FLOW)/final.odb
-
-eco-finish: $(ECO_FLOW)/final.gds
-
-# Sign off the ECO layout and run the project checks on it
-# The floorplan check reads the ECO's final DEF as a placed design, and the
-# measurements and netlist simulations take its database as it stands.
 ECO_SIGNOFF_CONFIG = signoff/viu_eco.toml
 ECO_NETSIM = $(ECO_DIR)/netsim
 
-.PHONY: eco-signoff eco-check-floorplan ci-eco-bench
+ECO_MAKE = $(MAKE) --no-print-directory LANES=3 RTL_LIST=$(ECO_TREE)/rtl/files.f SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	FLOW_RESULTS=$(ECO_FLOW) FLOW_THREADS=$(ECO_THREADS) \
+	SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CI_DIR=$(CI_DIR)/eco NETSIM_DIR=$(ECO_NETSIM) \
+	SIM_MODELS="$(wildcard $(ECO_TREE)/model/*.v $(ECO_TREE)/model/*.sv)" SIM_TB="$(wildcard $(ECO_TREE)/tb/*.sv)"
 
-eco-signoff:
+.PHONY: eco eco-finish eco-signoff eco-ci ci-eco-bench
+
+# Synthesize the patched RTL
+eco-synth: $(ECO_TREE)/rtl/files.f
+	$(ECO_MAKE) synth
+
+eco: $(ECO_TREE)/rtl/files.f
+	$(ECO_MAKE) route
+
+eco-finish: $(ECO_TREE)/rtl/files.f
+	$(ECO_MAKE) finish
+
+# Run what CI needs of the layout
+eco-ci: $(ECO_TREE)/rtl/files.f
+	$(ECO_MAKE) ci-flow ci-equivalence ci-early
+
+# Sign off the layout and run the project checks on it
+eco-signoff: $(ECO_TREE)/rtl/files.f
 	@failed=""; \
-	$(MAKE) --no-print-directory eco-finish eco-synth eco-tree || failed="$$failed eco-build"; \
+	$(ECO_MAKE) finish || failed="$$failed eco-finish"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(ECO_DIR)/signoff.log || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory eco-check-floorplan || failed="$$failed eco-check-floorplan"; \
-	$(MAKE) --no-print-directory measure FLOW_RESULTS=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb || failed="$$failed eco-measure"; \
-	$(MAKE) --no-print-directory scan-sim NETLIST_DEF=$(ECO_FLOW)/final.def NETSIM_DIR=$(ECO_NETSIM) || failed="$$failed eco-scan-sim"; \
-	$(MAKE) --no-print-directory reset-sim NETLIST_DEF=$(ECO_FLOW)/final.def NETSIM_DIR=$(ECO_NETSIM) || failed="$$failed eco-reset-sim"; \
+	$(ECO_MAKE) check-floorplan PLACED_DEF=$(ECO_FLOW)/final.def || failed="$$failed eco-check-floorplan"; \
+	$(ECO_MAKE) measure || failed="$$failed eco-measure"; \
+	$(ECO_MAKE) scan-sim NETLIST_DEF=$(ECO_FLOW)/final.def || failed="$$failed eco-scan-sim"; \
+	$(ECO_MAKE) reset-sim NETLIST_DEF=$(ECO_FLOW)/final.def || failed="$$failed eco-reset-sim"; \
+	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
 	$(MAKE) --no-print-directory eco-narrow || failed="$$failed eco-narrow"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: every step passed"
-
-eco-check-floorplan: $(ECO_FLOW)/final.odb
-	CHECK_KIND=floorplan CHECK_DEF=$(R)/1_floorplan.def $(CHECK_FLOORPLAN)
-	CHECK_KIND=placed CHECK_DEF=$(ECO_FLOW)/final.def $(CHECK_FLOORPLAN)
 
 # Run the patched RTL's bench, mutants and coverage
 ci-eco-bench: $(ECO_TREE)/rtl/files.f $(KIT)/config.mk
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_bench
 
-# Prove the ECO layout's netlist equal to the patched RTL
+# Prove the final netlist equal to the patched RTL
 $(ECO_DIR)/final.v: $(ECO_FLOW)/final.odb flow/write_netlist.tcl
 	NETLIST_DEF=$(ECO_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
 	@test -s $@
@@ -1431,15 +1411,17 @@ spare-equivalence: $(SPARE_DIR)/final.v $(ECO_TREE)/rtl/files.f
 	$(SPARE_MAKE) -o $(SPARE_DIR)/final.v equivalence EQUIV_RTL_LIST=$(ECO_TREE)/rtl/files.f \
 	  EQUIV_STAGES=$(SPARE_DIR)/synth/stages EQUIV_NETLIST=$(SPARE_DIR)/final.v EQUIV_DIR=$(SPARE_DIR)/equivalence
 
-# Release 1.4 metal-only ECO
-# The view select goes onto the routed spare-cell base through its spare
-# cells and wires alone. The patch comes from a synthesis of the doubly
-# patched RTL, and its layout stage works on the base's final database.
+# Release 1.4 view select
+# Release 1.4 came as a metal-only ECO on the routed spare-cell base
+# (eco/view_select/derive.py and metal_eco.tcl). Release 1.9 changes the
+# block's own RTL, so the doubly patched tree is laid out from synthesis
+# with the spare base's settings, spare clusters included, in folders of
+# its own, and each target calls make again with its variables.
 METAL_DIR = build/metal_eco
 METAL_FLOW = $(METAL_DIR)/flow
 METAL_SYNTH_DIR = $(METAL_DIR)/synth
 METAL_SIGNOFF_CONFIG = signoff/viu_metal_eco.toml
-METAL_THREADS ?= 6
+METAL_THREADS ?= 8
 METAL_NETSIM = $(METAL_DIR)/netsim
 METAL_VIEWS ?= build/views_metal_eco
 
@@ -1451,102 +1433,27 @@ METAL_MAKE = $(MAKE) --no-print-directory LANES=3 SPARES=1 RTL_LIST=$(VIEW_SELEC
 	SIM_MODELS="$(wildcard $(VIEW_SELECT_TREE)/model/*.v $(VIEW_SELECT_TREE)/model/*.sv)" \
 	SIM_TB="$(wildcard $(VIEW_SELECT_TREE)/tb/*.sv)"
 
-.PHONY: metal-synth metal-eco metal-finish metal-signoff metal-equivalence metal-check-floorplan metal-layers \
-	metal-layers-selftest metal-views metal-views-selftest
+.PHONY: metal-synth metal-finish metal-ci metal-signoff metal-equivalence metal-views metal-views-selftest
 
 # Synthesize the doubly patched RTL
 metal-synth: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(METAL_MAKE) synth
 
-# The synthesis call below makes this file itself, so the rule stands only
-# outside that call.
-ifneq ($(SYNTH_DIR),$(METAL_SYNTH_DIR))
-$(METAL_SYNTH_DIR)/viu.v: $(VIEW_SELECT_TREE)/rtl/files.f
-	$(METAL_MAKE) synth
-endif
+metal-finish: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) finish
 
-# Derive the patch from the base's netlist
-$(METAL_DIR)/base.v: $(SPARE_FLOW)/final.odb flow/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_DEF=$(SPARE_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
-	@test -s $@
+# Run what CI needs of the layout
+metal-ci: $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) ci-flow ci-equivalence ci-early
 
-$(METAL_DIR)/patch.tcl: $(METAL_DIR)/base.v $(METAL_SYNTH_DIR)/viu.v eco/view_select/derive.py eco/derive_patch.py | $(KIT)/config.mk
-	python3 eco/view_select/derive.py $(METAL_DIR)/base.v $(SPARE_FLOW)/final.def $(METAL_SYNTH_DIR)/viu.v $@ \
-	  $(ECO_LIBERTY) 2>&1 | tee $(METAL_DIR)/derive.log
-	@test -s $@
-
-# Apply the patch to the routed base
-METAL_INPUTS = $(SPARE_FLOW)/final.odb $(METAL_DIR)/patch.tcl $(FLOW_COMMON) $(SPARE_SETTINGS) flow/constraints.tcl \
-	eco/view_select/metal_eco.tcl $(SDC_FILES)
-
-$(METAL_FLOW)/eco.sum: $(METAL_INPUTS) FORCE
-	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(METAL_INPUTS) > $$scratch; \
-	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
-
-$(METAL_FLOW)/final.odb: $(METAL_FLOW)/eco.sum
-	@echo "flow: view select metal-only ECO"
-	FLOW_RESULTS=$(METAL_FLOW) FLOW_THREADS=$(METAL_THREADS) FLOW_SETTINGS=$(SPARE_SETTINGS) \
-	  ECO_START=$(SPARE_FLOW)/final.odb ECO_PATCH=$(METAL_DIR)/patch.tcl \
-	  $(PNR) -exit eco/view_select/metal_eco.tcl 2>&1 | tee $(METAL_FLOW)/eco.log
-	@test -s $@
-
-$(METAL_FLOW)/final.gds: $(METAL_FLOW)/final.odb flow/merge_gds.tcl
-	FLOW_RESULTS=$(METAL_FLOW) tclsh flow/merge_gds.tcl 2>&1 | tee $(METAL_FLOW)/merge_gds.log
-	@test -s $@
-
-metal-eco: $(METAL_FLOW)/final.odb
-
-metal-finish: $(METAL_FLOW)/final.gds
-
-# Prove the ECO layout's netlist equal to the doubly patched RTL
+# Prove the final netlist equal to the doubly patched RTL
 $(METAL_DIR)/final.v: $(METAL_FLOW)/final.odb flow/write_netlist.tcl
 	NETLIST_DEF=$(METAL_FLOW)/final.def NETLIST_FILE=$@ $(WRITE_NETLIST) 2>&1 | tee $@.log
 	@test -s $@
 
-# The proof reads a copy in which the two spare flops that became the
-# select registers carry those registers' names, as the patch lists them.
-# The checker pairs registers by name or behaviour, and under spare names it
-# pairs neither them nor the registers that they feed. A name changes no
-# function.
-$(METAL_DIR)/final_named.v: $(METAL_DIR)/final.v $(METAL_DIR)/patch.tcl eco/view_select/name_registers.py
-	python3 eco/view_select/name_registers.py $(METAL_DIR)/patch.tcl $< $@
-
-metal-equivalence: $(METAL_DIR)/final_named.v $(VIEW_SELECT_TREE)/rtl/files.f
-	$(METAL_MAKE) -o $(METAL_DIR)/final_named.v equivalence EQUIV_RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
-	  EQUIV_STAGES=$(SPARE_DIR)/synth/stages EQUIV_NETLIST=$(METAL_DIR)/final_named.v EQUIV_DIR=$(METAL_DIR)/equivalence
-
-# Check the ECO layout as a placed design, with the spare checks
-metal-check-floorplan: $(METAL_FLOW)/final.odb
-	CHECK_KIND=floorplan FLOW_SETTINGS=$(SPARE_SETTINGS) CHECK_DEF=$(SPARE_FLOW)/1_floorplan.def $(CHECK_FLOORPLAN)
-	CHECK_KIND=placed FLOW_SETTINGS=$(SPARE_SETTINGS) CHECK_DEF=$(METAL_FLOW)/final.def $(CHECK_FLOORPLAN)
-
-# List the GDS layers that the ECO changed
-# A layer-by-layer comparison of the base's and the ECO's GDS gives the
-# masks that the change needs. It measures only: the sign-off's frozen check
-# judges the base layers.
-METAL_LAYERS = $(METAL_DIR)/layers.rpt
-LAYER_PROPERTIES = $(PLATFORM_DIR)/KLayout/asap7.lyp
-
-metal-layers: $(METAL_FLOW)/final.gds $(SPARE_FLOW)/final.gds scripts/layer_diff.py
-	python3 scripts/layer_diff.py $(SPARE_FLOW)/final.gds $(METAL_FLOW)/final.gds $(LAYER_PROPERTIES) $(METAL_LAYERS)
-	@cat $(METAL_LAYERS)
-
-# Show that the comparison finds a box added on M8, which the ECO leaves
-METAL_LAYERS_SELFTEST = $(METAL_DIR)/selftest
-
-metal-layers-selftest: $(SPARE_FLOW)/final.gds scripts/layer_diff.py
-	@mkdir -p $(METAL_LAYERS_SELFTEST)
-	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  top = layout.top_cells()[0]; top.shapes(layout.layer(80, 0)).insert(db.Box(0, 0, 2000, 2000)); \
-	  layout.write(sys.argv[2])' $(SPARE_FLOW)/final.gds $(METAL_LAYERS_SELFTEST)/box_on_m8.gds
-	python3 scripts/layer_diff.py $(SPARE_FLOW)/final.gds $(METAL_LAYERS_SELFTEST)/box_on_m8.gds \
-	  $(LAYER_PROPERTIES) $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt > $(METAL_LAYERS_SELFTEST)/box_on_m8.log 2>&1
-	@if grep -q "^80/0 .* 4.0000 " $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt && grep -q "^1 layers differ" $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt; then \
-	  echo "metal-layers-selftest: the comparison found the box on M8 alone, as it must"; \
-	else \
-	  cat $(METAL_LAYERS_SELFTEST)/box_on_m8.rpt; echo "metal-layers-selftest: the comparison missed the box on M8"; exit 1; \
-	fi
+metal-equivalence: $(METAL_DIR)/final.v $(VIEW_SELECT_TREE)/rtl/files.f
+	$(METAL_MAKE) -o $(METAL_DIR)/final.v equivalence EQUIV_RTL_LIST=$(VIEW_SELECT_TREE)/rtl/files.f \
+	  EQUIV_STAGES=$(METAL_SYNTH_DIR)/stages EQUIV_NETLIST=$(METAL_DIR)/final.v EQUIV_DIR=$(METAL_DIR)/equivalence
 
 # Run the workload and latency at every view select value
 # The figures are held to the specification as eco-scales holds them.
@@ -1608,21 +1515,19 @@ view-select-drain-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
 	done
 	@echo "view-select-drain-selftest: the run failed on every mutant"
 
-# Sign off the ECO layout and run the project checks on it
-# The floorplan check reads the ECO's final DEF as a placed design with the
-# spare checks, and the netlist simulations shift through every chain,
-# the two new registers included.
+# Sign off the layout and run the project checks on it
+# The floorplan check reads the final DEF as a placed design with the spare
+# checks.
 metal-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
 	@failed=""; \
-	$(MAKE) --no-print-directory metal-finish metal-synth || failed="$$failed metal-build"; \
+	$(METAL_MAKE) finish || failed="$$failed metal-finish"; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(METAL_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(METAL_DIR)/signoff.log || failed="$$failed metal-sign-off"; \
-	$(MAKE) --no-print-directory metal-check-floorplan || failed="$$failed metal-check-floorplan"; \
-	$(METAL_MAKE) -o $(METAL_FLOW)/final.odb measure || failed="$$failed metal-measure"; \
+	$(METAL_MAKE) check-floorplan PLACED_DEF=$(METAL_FLOW)/final.def || failed="$$failed metal-check-floorplan"; \
+	$(METAL_MAKE) measure || failed="$$failed metal-measure"; \
 	$(METAL_MAKE) scan-sim NETLIST_DEF=$(METAL_FLOW)/final.def || failed="$$failed metal-scan-sim"; \
 	$(METAL_MAKE) reset-sim NETLIST_DEF=$(METAL_FLOW)/final.def || failed="$$failed metal-reset-sim"; \
 	$(MAKE) --no-print-directory metal-equivalence || failed="$$failed metal-equivalence"; \
-	$(MAKE) --no-print-directory metal-layers metal-layers-selftest || failed="$$failed metal-layers"; \
 	$(MAKE) --no-print-directory view-select-values || failed="$$failed view-select-values"; \
 	if [ -n "$$failed" ]; then echo "metal-signoff: failed:$$failed"; exit 1; fi; \
 	echo "metal-signoff: every step passed"
@@ -1633,16 +1538,6 @@ metal-views: $(VIEW_SELECT_TREE)/rtl/files.f
 
 metal-views-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
 	$(METAL_MAKE) -o $(METAL_FLOW)/final.odb views-selftest
-
-# Draw the base with its spare cells, and those that the ECO uses
-SPARE_PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
-
-.PHONY: metal-picture
-
-metal-picture: $(METAL_DIR)/spares.png
-
-$(METAL_DIR)/spares.png: $(METAL_FLOW)/final.odb $(METAL_DIR)/patch.tcl scripts/spare_picture.py
-	python3 scripts/spare_picture.py $(METAL_FLOW)/final.def $(METAL_DIR)/patch.tcl $@ $(SPARE_PICTURE_LEFS)
 
 # Release 1.5 speed grade
 # The release 1.4 function, the doubly patched tree, at three lanes and a
@@ -1825,6 +1720,8 @@ mem64-equivalence: $(MEM64_DIR)/final.v $(VIEW_SELECT_TREE)/rtl/files.f
 # Compare the derivative's GDS with the spare base's, layer by layer
 # Every layer of a new layout differs. The report shows that the derivative
 # draws on no layer that the base leaves out.
+LAYER_PROPERTIES = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
 mem64-layers: $(VIEW_SELECT_TREE)/rtl/files.f
 	@test -s $(SPARE_FLOW)/final.gds || { echo "mem64-layers: there is no spare base GDS, make spare-finish first"; exit 1; }
 	$(MEM64_MAKE) finish

@@ -25,6 +25,8 @@ parts=(
     "mem64            3  -j 3 mem64-ci SIGNOFF_CORES=3"
     "lanes4           3  -j 3 lanes4-ci-layout SIGNOFF_CORES=3"
     "fast             3  -j 3 fast-ci SIGNOFF_CORES=3"
+    "eco              3  -j 3 eco-ci SIGNOFF_CORES=3"
+    "metal            3  -j 3 metal-ci SIGNOFF_CORES=3"
     "flow             3  -j 3 ci-flow ci-equivalence ci-early SIGNOFF_CORES=3"
     "formal           3  formal"
     "formal-selftest  1  formal-selftest"

@@ -1,4 +1,4 @@
-# viu release 1.2 sign-off configuration: the curve scale ECO
+# viu release 1.2 sign-off configuration: the curve scale
 
 include = "signoff/viu.limits.toml"
 design = "eco/design.json"
@@ -6,40 +6,12 @@ design = "eco/design.json"
 # Layout results, which another folder can replace (-D results=FOLDER)
 [vars]
 results = "build/eco/flow"
-frozen = "build/flow"
 
-# The patched RTL's synthesis stands for the netlist that the ECO implements
+# The layout's own synthesis of the patched RTL
 [files]
 synth = "build/eco/synth/viu.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
-
-# Frozen release 1.1 layout
-# The ECO adds cells beside the occlusion lookups and two registers on the
-# configuration gate's clock, and keeps every other cell, pin and clock
-# sink where release 1.1 has it.
-[frozen]
-start = "$frozen/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_088552_", "_062814_", "strip_config.curve_scale*"]
-reason = "_088552_ and _062814_ formed lane 2's left index 12 and up from an adder net, and the ECO forms it from the scaled index, so both drive nothing and are removed; strip_config.curve_scale[0] and [1] are the new registers, two added sinks of the configuration gate's clock"
-
-# ECO goals on the frozen check's figures
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1000
-
-[[goal]]
-figure = "cells_removed"
-max = 2
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3248
 
 # Platform from the kit set-up script
 [platform]
@@ -70,7 +42,7 @@ model = ["model/fakeram_256x128.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the ECO's two registers are stitched into the nearest chain"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Unread inputs
 [[allow]]

@@ -1,46 +1,17 @@
-# viu release 1.4 sign-off configuration: the view select metal-only ECO
+# viu release 1.4 sign-off configuration: the view select on the spare-cell base
 
 include = "signoff/viu.limits.toml"
 design = "eco/view_select/design.json"
 
-# Layout results, which other folders can replace (-D results=FOLDER)
+# Layout results, which another folder can replace (-D results=FOLDER)
 [vars]
 results = "build/metal_eco/flow"
-base = "build/spare/flow"
 
-# The doubly patched RTL's synthesis stands for the netlist that the ECO implements
+# The layout's own synthesis of the doubly patched RTL
 [files]
 synth = "build/metal_eco/synth/viu.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
-
-# Spare-cell base
-# The ECO wires spare cells and changes no cell, fill included. The two
-# select registers are spare flops of the base, which the ECO puts on the
-# configuration gate's clock.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_south_1_0_sdfhx1_0", "spare_south_1_0_sdfhx1_1"]
-reason = "spare_south_1_0_sdfhx1_0 and spare_south_1_0_sdfhx1_1 become the view select registers, two added sinks of the configuration gate's clock"
-
-# ECO goals on the frozen check's figures
-# At most 5% of the base's 66,827 nets are routed again.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3341
 
 # Platform from the kit set-up script
 [platform]
@@ -71,7 +42,7 @@ model = ["model/fakeram_256x128.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the ECO stitches its two select registers, spare flops of the base, into the nearest chain"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; spare flops join no chain"
 
 # Unread inputs
 [[allow]]
