@@ -100,7 +100,8 @@ $(eval $(call stamp,6_2_reorder,$(R)/6_1_tree.odb $(FLOW_COMMON) flow/scan_reord
 $(eval $(call stamp,6_cts,$(R)/6_2_reorder.odb $(FLOW_COMMON) flow/constraints.tcl flow/cts_repair.tcl $(SDC_FILES)))
 $(eval $(call stamp,7_route,$(R)/6_cts.odb $(FLOW_COMMON) flow/constraints.tcl flow/route.tcl $(SDC_FILES)))
 $(eval $(call stamp,8_eco,$(R)/7_route.odb $(FLOW_COMMON) flow/constraints.tcl flow/eco.tcl $(SDC_FILES)))
-$(eval $(call stamp,final,$(R)/8_eco.odb $(FLOW_COMMON) flow/finish.tcl))
+$(eval $(call stamp,8_hold,$(R)/8_eco.odb $(FLOW_COMMON) flow/constraints.tcl flow/hold_fast.tcl flow/setup_check.tcl $(SDC_FILES)))
+$(eval $(call stamp,final,$(R)/8_hold.odb $(FLOW_COMMON) flow/finish.tcl))
 $(eval $(call stamp,timing,$(R)/5_3_detail.odb $(FLOW_COMMON) flow/constraints.tcl flow/timing.tcl $(SDC_FILES)))
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl))
@@ -116,6 +117,14 @@ $(eval $(call layout_stage,6_cts,flow/cts_repair.tcl))
 $(eval $(call layout_stage,7_route,flow/route.tcl))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl))
 $(eval $(call layout_stage,final,flow/finish.tcl))
+
+# Repair hold at FF alone, then time setup at SS on the result
+# A failed check deletes the stage's database, so no later stage reads it.
+$(R)/8_hold.odb: $(R)/8_hold.sum
+	@echo "flow: 8_hold with flow/hold_fast.tcl and flow/setup_check.tcl"
+	$(PNR) -exit flow/hold_fast.tcl 2>&1 | tee $(R)/8_hold.log
+	$(PNR) -exit flow/setup_check.tcl 2>&1 | tee $(R)/8_hold_setup.log
+	@test -s $@
 
 # The finishing stage writes the final DEF beside its database
 $(R)/final.def: $(R)/final.odb
@@ -231,6 +240,11 @@ ci-flow: $(R)/5_3_detail.odb check-floorplan check-floorplan-selftest measure-se
 
 clean-flow:
 	rm -rf $(R)
+
+# Own limits of the measurements, derived in the floorplan document
+# A derivative names its own on the command line.
+export HOLD_BUFFER_LIMIT ?= 3500
+export PLACED_CELL_LIMIT ?= 65000
 
 # Sign-off configuration and checks
 SIGNOFF_CONFIG = signoff/viu.toml

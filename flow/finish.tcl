@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/setup.tcl
 read_corners
-read_layout 8_eco
+read_layout 8_hold
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

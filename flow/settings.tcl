@@ -68,10 +68,15 @@ set setup_margin 10
 set hold_margin 5
 
 # Macro clocks
+# The early macro clock of releases 1.1 to 1.8 left two macros of the
+# release 1.9 layout short of the target, one kept on a late net by the
+# setup floor, and their write data took 1,148 hold buffers. The macros
+# stay on their leaves, and the write data is clocked later, as for the
+# spare-cell base, with its target.
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set macro_hold_target 15
+set macro_hold_target 35
 set macro_setup_floor 50
-set macro_hold_fix early_clock
+set macro_hold_fix late_write_data
 set write_delay_buffer BUFx4f_ASAP7_75t_L
 set write_delay_name write_clock_delay
 set write_delay_limit 8

@@ -6,3 +6,4 @@
 # up to 90 ps. The macros stay on their leaves, and the write-data
 # registers are clocked later instead.
 set macro_hold_fix late_write_data
+set macro_hold_target 15
