@@ -249,6 +249,10 @@ export PLACED_CELL_LIMIT ?= 65000
 # Sign-off configuration and checks
 SIGNOFF_CONFIG = signoff/viu.toml
 SIGNOFF_CORES ?= 8
+
+# SIGNOFF_RECORD=--record makes each sign-off run of make signoff write its
+# figures to runs/signoff.csv, for a release that changes them
+SIGNOFF_RECORD ?=
 CI_DIR = build/ci
 
 .PHONY: bench mutants signoff sim-all ci ci-bench ci-lanes ci-equivalence ci-early
@@ -382,7 +386,7 @@ signoff-stream:
 block-signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="$$failed finish"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(R)/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(R)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(R)/signoff.log || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory measure || failed="$$failed measure"; \
@@ -1002,7 +1006,7 @@ eco-ci: $(ECO_TREE)/rtl/files.f
 eco-signoff: $(ECO_TREE)/rtl/files.f
 	@failed=""; \
 	$(ECO_MAKE) finish || failed="$$failed eco-finish"; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(ECO_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(ECO_DIR)/signoff.log || failed="$$failed eco-sign-off"; \
 	$(ECO_MAKE) check-floorplan PLACED_DEF=$(ECO_FLOW)/final.def || failed="$$failed eco-check-floorplan"; \
 	$(ECO_MAKE) measure || failed="$$failed eco-measure"; \
@@ -1219,7 +1223,7 @@ lanes4-ci-bench: $(LANES4_TREE)/rtl/files.f
 lanes4-signoff: $(LANES4_TREE)/rtl/files.f
 	@failed=""; \
 	$(LANES4_MAKE) finish || failed="$$failed lanes4-finish"; \
-	signoff run $(LANES4_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(LANES4_DIR)/signoff.log; \
+	signoff run $(LANES4_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(LANES4_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(LANES4_DIR)/signoff.log || failed="$$failed lanes4-sign-off"; \
 	$(LANES4_MAKE) check-floorplan || failed="$$failed lanes4-check-floorplan"; \
 	$(LANES4_MAKE) measure || failed="$$failed lanes4-measure"; \
@@ -1403,7 +1407,7 @@ spare-ci: $(ECO_TREE)/rtl/files.f
 spare-signoff: $(ECO_TREE)/rtl/files.f
 	@failed=""; \
 	$(SPARE_MAKE) finish || failed="$$failed spare-finish"; \
-	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(SPARE_DIR)/signoff.log; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SPARE_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(SPARE_DIR)/signoff.log || failed="$$failed spare-sign-off"; \
 	$(SPARE_MAKE) check-floorplan PLACED_DEF=$(SPARE_FLOW)/final.def || failed="$$failed spare-check-floorplan"; \
 	$(MAKE) --no-print-directory spare-selftest || failed="$$failed spare-selftest"; \
@@ -1535,7 +1539,7 @@ view-select-drain-selftest: $(VIEW_SELECT_TREE)/rtl/files.f
 metal-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
 	@failed=""; \
 	$(METAL_MAKE) finish || failed="$$failed metal-finish"; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(METAL_DIR)/signoff.log; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(METAL_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(METAL_DIR)/signoff.log || failed="$$failed metal-sign-off"; \
 	$(METAL_MAKE) check-floorplan PLACED_DEF=$(METAL_FLOW)/final.def || failed="$$failed metal-check-floorplan"; \
 	$(METAL_MAKE) measure || failed="$$failed metal-measure"; \
@@ -1640,7 +1644,7 @@ fast-ci: $(VIEW_SELECT_TREE)/rtl/files.f
 fast-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
 	@failed=""; \
 	$(FAST_MAKE) finish || failed="$$failed fast-finish"; \
-	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(FAST_DIR)/signoff.log; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(FAST_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(FAST_DIR)/signoff.log || failed="$$failed fast-sign-off"; \
 	$(FAST_MAKE) check-floorplan PLACED_DEF=$(FAST_FLOW)/final.def || failed="$$failed fast-check-floorplan"; \
 	$(FAST_MAKE) measure || failed="$$failed fast-measure"; \
@@ -1851,7 +1855,7 @@ mem64-ci: $(VIEW_SELECT_TREE)/rtl/files.f
 mem64-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
 	@failed=""; \
 	$(MEM64_MAKE) finish || failed="$$failed mem64-finish"; \
-	signoff run $(MEM64_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(MEM64_DIR)/signoff.log; \
+	signoff run $(MEM64_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(MEM64_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(MEM64_DIR)/signoff.log || failed="$$failed mem64-sign-off"; \
 	$(MEM64_MAKE) check-floorplan PLACED_DEF=$(MEM64_FLOW)/final.def || failed="$$failed mem64-check-floorplan"; \
 	$(MEM64_MAKE) measure || failed="$$failed mem64-measure"; \
@@ -1991,7 +1995,7 @@ compact-ci: $(VIEW_SELECT_TREE)/rtl/files.f
 compact-signoff: $(VIEW_SELECT_TREE)/rtl/files.f
 	@failed=""; \
 	$(COMPACT_MAKE) finish || failed="$$failed compact-finish"; \
-	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(COMPACT_DIR)/signoff.log; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(COMPACT_DIR)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(COMPACT_DIR)/signoff.log || failed="$$failed compact-sign-off"; \
 	$(COMPACT_MAKE) check-floorplan PLACED_DEF=$(COMPACT_FLOW)/final.def || failed="$$failed compact-check-floorplan"; \
 	$(MAKE) --no-print-directory compact-floorplan-selftest || failed="$$failed compact-floorplan-selftest"; \
