@@ -100,7 +100,8 @@ $(eval $(call stamp,6_2_reorder,$(R)/6_1_tree.odb $(FLOW_COMMON) flow/scan_reord
 $(eval $(call stamp,6_cts,$(R)/6_2_reorder.odb $(FLOW_COMMON) flow/constraints.tcl flow/cts_repair.tcl $(SDC_FILES)))
 $(eval $(call stamp,7_route,$(R)/6_cts.odb $(FLOW_COMMON) flow/constraints.tcl flow/route.tcl $(SDC_FILES)))
 $(eval $(call stamp,8_eco,$(R)/7_route.odb $(FLOW_COMMON) flow/constraints.tcl flow/eco.tcl $(SDC_FILES)))
-$(eval $(call stamp,8_hold,$(R)/8_eco.odb $(FLOW_COMMON) flow/constraints.tcl flow/hold_fast.tcl flow/setup_check.tcl $(SDC_FILES)))
+$(eval $(call stamp,8_skew,$(R)/8_eco.odb $(FLOW_COMMON) flow/constraints.tcl flow/port_skew.tcl $(SDC_FILES)))
+$(eval $(call stamp,8_hold,$(R)/8_skew.odb $(FLOW_COMMON) flow/constraints.tcl flow/hold_fast.tcl flow/setup_check.tcl $(SDC_FILES)))
 $(eval $(call stamp,final,$(R)/8_hold.odb $(FLOW_COMMON) flow/finish.tcl))
 $(eval $(call stamp,timing,$(R)/5_3_detail.odb $(FLOW_COMMON) flow/constraints.tcl flow/timing.tcl $(SDC_FILES)))
 
@@ -116,6 +117,7 @@ $(eval $(call layout_stage,6_2_reorder,flow/scan_reorder.tcl))
 $(eval $(call layout_stage,6_cts,flow/cts_repair.tcl))
 $(eval $(call layout_stage,7_route,flow/route.tcl))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl))
+$(eval $(call layout_stage,8_skew,flow/port_skew.tcl))
 $(eval $(call layout_stage,final,flow/finish.tcl))
 
 # Repair hold at FF alone, then time setup at SS on the result

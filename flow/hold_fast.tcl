@@ -4,11 +4,11 @@ source flow/settings.tcl
 source flow/setup.tcl
 
 # Read the fast corner alone
-# With both corners loaded, the fast scene times hold with the slow delays,
-# and the ECO stage before this one passed paths that miss hold at FF.
+# With both corners loaded, the fast scene times port paths from another
+# launch arrival, and the ECO stage passed paths that miss hold at FF.
 define_corners fast
 read_libraries FF fast
-read_layout 8_eco
+read_layout 8_skew
 
 # Load the constraints on the built tree
 load_clocked_constraints
@@ -25,11 +25,11 @@ set hold [worst_slack -min]
 puts [format "hold: worst hold slack %.2f ps" $hold]
 
 # Keep the database as it stands when hold is met
-# The copy leaves the layout bit for bit as the ECO stage wrote it.
+# The copy leaves the layout bit for bit as the stage before wrote it.
 if {$hold >= 0} {
   puts "hold: met at FF, the layout is kept as it stands"
-  file copy -force $results/8_eco.odb $results/8_hold.odb
-  file copy -force $results/8_eco.def $results/8_hold.def
+  file copy -force $results/8_skew.odb $results/8_hold.odb
+  file copy -force $results/8_skew.def $results/8_hold.def
   exit
 }
 

@@ -29,3 +29,10 @@ set spare_gates {
   BUFx4f_ASAP7_75t_L 1
 }
 set spare_flops {SDFHx1_ASAP7_75t_L 3}
+
+# Port register clock
+# The sign-off timer read the first flop of scan chain 5, one of six
+# synchronizer flops on a leaf of their own, 50.1 ps ahead of the port
+# registers' mean at SS, over the limit of 50 ps. The clock delay stage
+# gives it a buffer of its own ahead of its clock pin.
+set port_clock_delay {right_fifo.write_crossing.first[0]$_DFF_P_}
