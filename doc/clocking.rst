@@ -80,6 +80,14 @@ registers below that net are clocked later. This is why the nearest net
 that serves is taken, and why the register spread below is wider than in
 release 1.0.
 
+Since release 1.9 the block clocks the write data late instead, as the
+four-lane derivative and the spare-cell base do (section Four-lane
+derivative below, with the spare base's target of 35 ps). On the release
+1.9 layout the early clock left two macros short of the target. The macro
+of bank 7 met it only from the root net, which left its inputs 30 ps of
+setup slack at SS, under the floor, so it stayed on a net with -21 ps of
+hold, and its write data and bank 6's took 1,148 hold buffers.
+
 After the tree
 --------------
 
@@ -88,6 +96,26 @@ mode ``func`` SDC again. The port delays then count from the mean clock
 arrival at the port registers, as the interface budgets require. The clocks
 are propagated, setup is repaired at the slow corner and hold at both
 corners, and the cells are legalized again.
+
+With both corners loaded in one session, the fast scene times a port path
+from another launch arrival than a session with the fast corner alone, and
+hides port hold misses at FF. On the release 1.9 block, ``flow_tdata[186]``
+to the skid times +16.1 ps with both corners and -5.2 ps with the fast
+corner alone, and the sign-off timing read -2.5 ps on 188 such endpoints.
+A last layout stage (``8_hold``, ``flow/hold_fast.tcl``) therefore reads
+the fast corner alone on the routed layout, times hold on extracted wires
+and repairs it only where it misses, with the ECO stage's 5 ps margin. Where
+hold is met it keeps the database bit for bit. ``flow/setup_check.tcl``
+then times setup at SS on the result, and fails the stage under 0.
+
+The sign-off holds the port registers within 5% of the period of their
+mean clock arrival. A stage before that one (``8_skew``,
+``flow/port_skew.tcl``) gives each register that a configuration's settings
+name in ``port_clock_delay`` a ``BUFx4f`` of its own ahead of its clock
+pin, and copies the database bit for bit where none is named. Only the
+compact names one, the first flop of scan chain 5, whose leaf of six
+synchronizer flops clocked it 50.1 ps ahead of the mean, and the buffer
+delays it by 24 ps at SS.
 
 Measured trees
 --------------

@@ -527,12 +527,12 @@ patched and the release 1.2 RTL:
        widths fail. The first version of the patch applied the rule at four
        lanes alone, and the stall run ran only at 128 columns.
      - high
-     - The patch applies the rule at every lane count, and the stall run
-       adds a 9-column strip. The three-lane configurations do not carry
-       the patch yet, which is open (release notes, release 1.8).
-     - ``make lanes3-stall`` (release 1.2 RTL, fails at 17 cycles) and
-       ``make lanes3-stall-admission`` (passes at 15); the stall run in the
-       four-lane derivative's ``latency`` run
+     - The rule applies at every lane count. Since release 1.9 it is part
+       of the block's RTL, so every configuration carries it, and the stall
+       run stalls on strips of every width from 1 to 12 columns.
+     - the stall run in every configuration's ``latency`` run (16 cycles
+       at 1, 2, 3, 5, 6 and 9 columns at three lanes) and ``make
+       stall-selftest`` (fails at 17 without the rule)
    * - A2
      - The microarchitecture and the RTL comment placed G's credit at the
        edge that takes the new beat, one edge late, and called the
@@ -540,3 +540,56 @@ patched and the release 1.2 RTL:
      - low
      - Both describe the count as the RTL forms it.
      - the microarchitecture, section Output FIFO
+
+Release 1.9 carries the rule to the three-lane configurations, through the
+block's RTL. A review of that change read the requirements, the RTL diff
+and the plan's text, and ran sweeps and random stalls against the old and
+new RTL at three and four lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The change edits the block's RTL, which earlier releases kept
+       frozen, so no recorded three-lane layout rebuilds from it, and
+       neither ECO derivation can run on a base whose logic differs. The
+       old and new RTL differ at ``flow_tready`` cycle by cycle: in the
+       same ``latency`` run the old RTL takes 16 cycles after stalls of 8
+       and 9 cycles where the new one takes 14, and 17 in the stall run.
+     - high
+     - Release 1.9 is a new release of every configuration. Each is laid
+       out once from its own synthesis and signed off again, the two ECO
+       configurations included, whose scripts stay in the tree and run at
+       commit 007b5c2. The release notes and the ECO documents say so.
+     - the release run of 1.9 (every configuration in ``SIGNOFF PASS``)
+   * - B2
+     - The documents of the first version still said that the three-lane
+       configurations lack the rule and take 17 cycles, named targets that
+       no longer exist (``lanes3-stall``), and gave the rule's three-lane
+       figure as 15 cycles where the stall run on narrow strips measures
+       exactly 16.
+     - medium
+     - The plan's, interface's, verification and release texts describe
+       the rule in every configuration and give 16 cycles.
+     - the documents of release 1.9
+
+Checked and found sound by the reviewer: single stalls of 1 to 24 cycles
+after leads of 0 to 30 cycles on 1, 2, 3, 5, 6 and 9 columns, and random
+``out_tready`` windows with the flow valid at 100, 85 and 50% on strips of
+1 to 128 columns, at three and four lanes, all within 16 cycles; the
+workload rate (0.9567), the steady latency (14 cycles) and the narrow rates
+from 8 to 128 columns equal to four digits between old and new RTL; the
+conflict, strips, edges, weights, random and reset runs; 150 short strips
+with random stalls drained in order; no deadlock, since ``credits`` and
+``popped`` reset together, abort markers reserve nothing, ``credit_hold``
+errs only on the safe side and an empty pipeline always admits. Not
+reached: latency across strip boundaries on narrow strips (every such
+pixel was excluded as a forced write), an abort during a stall, the timing
+of the longer path into ``flow_tready``, netlist runs, the proofs and the
+view select tree.

@@ -2,10 +2,17 @@ cortege-viu curve scale ECO
 ===========================
 
 Release 1.2 adds the curve scale to the occlusion weights (specification,
-sections Configuration beats and Occlusion weights). The change reaches the
-layout as an ECO on the routed database of release 1.1, so that the frozen
-RTL and the 1.1 layout scripts stay as they are and ``make`` still rebuilds
-the 1.1 database bit for bit.
+sections Configuration beats and Occlusion weights). The change reached the
+layout as an ECO on the routed database of release 1.1, which this
+document describes.
+
+Since release 1.9, whose admission rule changes the block's RTL, ``viu_eco``
+is laid out from its own synthesis of the release 1.2 tree with the block's
+settings (``make eco-finish``), and the ECO below no longer runs in the
+build. Its scripts, ``eco/derive_patch.py`` and ``eco/curve_scale.tcl``,
+stay in the tree and run at commit 007b5c2. On the release 1.9 netlist the
+derivation stops, because bit 4 of the magnitude is no longer the sum of
+three adder nets.
 
 The change in the logic
 -----------------------
@@ -114,18 +121,19 @@ Running it
 target                   what it does
 ======================== ============================================================
 ``make eco-tree``        copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco/tree``
-                         and applies the patches in ``eco/``
-``make eco-synth``       synthesizes the patched RTL (``files.synth`` of the ECO)
-``make eco``             derives the patch from the 1.1 layout's netlist and runs the
-                         ECO stage into ``build/eco/flow``
-``make eco-finish``      merges the ECO layout's GDS
-``make eco-equivalence`` proves the ECO layout's netlist equal to the patched RTL
-``make eco-signoff``     signs off the ECO layout with ``signoff/viu_eco.toml`` and
-                         runs the project checks on it
+                         and applies the patches in ``eco/`` and the stall run
+``make eco-synth``       synthesizes the patched RTL (``files.synth`` of ``viu_eco``)
+``make eco``             lays the patched RTL out into ``build/eco/flow`` through
+                         detailed routing
+``make eco-finish``      finishes the layout and merges its GDS
+``make eco-equivalence`` proves the final netlist equal to the patched RTL
+``make eco-signoff``     signs the layout off with ``signoff/viu_eco.toml`` and runs
+                         the project checks on it
 ======================== ============================================================
 
-``make signoff`` runs all of it after the 1.1 sign-off, and ``make views``
-writes the hand-off views of the ECO layout, which is release 1.2.
+``make signoff`` runs all of it after the block's sign-off, and ``make
+views`` writes the hand-off views of this layout, which is release 1.2. At
+commit 007b5c2 the same targets ran the ECO described above.
 
 The patch is derived from the netlist of the 1.1 layout as make rebuilds it.
 A change to the 1.1 layout scripts or the frozen RTL gives a different

@@ -58,8 +58,8 @@ the whole library), so its synthesized cell area is 11% above the first
 ``LANES`` = 3 build. The die of 37,807 um2 meets the specification's goal of
 at most 38,000 um2.
 
-The four-lane derivative is the release 1.2 RTL, curve scale included, with
-the admission patch, at ``LANES`` = 4 on the same library. Its floorplan
+The four-lane derivative is the release 1.2 RTL, curve scale included, at
+``LANES`` = 4 on the same library. Its floorplan
 step derives the last column from its own netlist with no figure changed.
 Its die of 40,956 um2 meets the specification's goal of at most 42,000 um2
 for that build.
@@ -183,6 +183,27 @@ derivative
 
 Each chain's last flop drives its ``scan_out`` pin through a buffer of its
 own, since its output also feeds the logic.
+
+Limits of the block's measurements
+----------------------------------
+
+Release 1.1 took its limits from release 1.0's layout: its hold buffers not
+at ``wd_in`` (2,702), rounded up to 3,000, and its placed cells less its
+hold buffers plus that limit, rounded up to 64,500. Release 1.9 lays the
+block out again, and its limits come by the four-lane derivative's rule
+from its adopted layout, the first with the late write-data clocking:
+
+* hold buffers: the groups whose cause the block keeps, 1,981 behind input
+  ports and 747 on scan links between leaves, plus release 1.1's allowance
+  of 738 for the rest, 3,466, rounded up to 3,500,
+* placed cells: 64,690 less 3,507 hold buffers plus 3,500, 64,683, rounded
+  up to 65,000.
+
+``make measure`` applies both to ``viu`` and ``viu_eco``. The block's
+layout measures 3,507 hold buffers, 7 over its limit, which stays listed.
+The write data of bank 1 starts partly at the bank's ``head`` register,
+which no clock gate serves, so delaying the gates of its write-buffer words
+stops at -5.5 ps and its ``wd_in`` pins take 245 hold buffers.
 
 Spare cells
 -----------

@@ -266,13 +266,13 @@ the chip's supply to them from above. Below M9 the block has its own grid
 down to the M1 and M2 rails and the macros (see the viu power grid).
 
 The specification allows a static drop of 3% on each supply net inside the
-block, at the slow corner (0.63 V, 100 C). The sign-off runs of releases 1.1
-and 1.2 both measure 8.04 mV (1.28%) on VDD and 9.57 mV (1.52%) on VSS at SS, with each
-net fed over its twelve M9 straps, on the workload's activity, while the
-block draws 90.98 mW in release 1.1 and 91.00 mW in release 1.2 (71.27 mW
-of it the macros, an estimate). The drop in
-the chip's grid above the M9 pins adds to the block's own, so your grid has
-the remaining 1.5% of the supply. The power and drop rest on the macros'
+block, at the slow corner (0.63 V, 100 C). The sign-off runs of release 1.9
+measure 7.87 mV (1.25%) on VDD and 10.3 mV (1.64%) on VSS for the block and
+8.21 mV (1.30%) and 10.0 mV (1.59%) for the release 1.2 function at SS, with
+each net fed over its twelve M9 straps, on the workload's activity, while
+they draw 91.25 and 91.19 mW (71.27 mW of it the macros, an estimate). The
+drop in the chip's grid above the M9 pins adds to the block's own, so your
+grid has the remaining 1.36% of the supply. The power and drop rest on the macros'
 estimated power.
 
 Hand-off views
@@ -502,21 +502,20 @@ Four-lane derivative
 --------------------
 
 Release 1.3 adds ``viu_lanes4``, the release 1.2 function at ``LANES`` = 4
-on an outline of its own, and release 1.8 gives it the admission patch of
-the flow ingress. Its ports, beat formats, clocks, modes, port
+on an outline of its own. Its ports, beat formats, clocks, modes, port
 budgets and scan ports are those of ``viu``, so the interface description
 and the notes above hold for it, with these differences:
 
 ==================================== ======================== ========================
-figure                               ``viu`` (release 1.2)    ``viu_lanes4``
+figure                               ``viu_eco`` (1.2, 1.9)   ``viu_lanes4``
 ==================================== ======================== ========================
 outline                              238.14 x 158.76 um       247.86 x 165.24 um
 peak rate                            3 pixels a cycle         4 pixels a cycle
 sustained rate, 128-column strips    0.957 a lane             0.969 a lane
 worst conflict-free latency, steady  14 cycles                12 cycles
-same, beat taken as a stall ends     17 cycles, narrow strips 16 cycles
-power at SS                          91.00 mW                 96.94 mW
-static drop, VDD and VSS, SS         8.04 and 9.57 mV         9.19 and 10.47 mV
+same, beat taken as a stall ends     16 cycles                16 cycles
+power at SS                          91.19 mW                 96.94 mW
+static drop, VDD and VSS, SS         8.21 and 10.0 mV         9.19 and 10.47 mV
 scan chains on ``clk``, flops        13 of 705                13 of 792 to 793
 ==================================== ======================== ========================
 

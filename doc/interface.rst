@@ -275,11 +275,9 @@ groups between issue and the FIFO, plus this one. While ``out_tready`` is low
 the FIFO fills and ``flow_tready`` falls. No pixel is lost or reordered. The
 latency bound applies to a pixel only while ``out_tready`` is high at every
 ``clk`` edge from the transfer of its flow beat to that of its output beat.
-In the four-lane derivative a beat transferred as a stall of ``out_tready``
-ends is held to the bound as well, because ``flow_tready`` admits a beat
-only when the beats ahead of it can leave in time. The three-lane
-configurations do not hold such a beat to it on strips of 1, 2, 3, 5, 6 or
-9 columns, where it can take 17 cycles.
+A beat transferred as a stall of ``out_tready`` ends is held to the bound
+as well, because ``flow_tready`` admits a beat only when the beats ahead of
+it can leave in time.
 
 A reset against a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

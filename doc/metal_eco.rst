@@ -5,9 +5,17 @@ Release 1.4 adds the view select (specification, sections Configuration
 beats and Blend) to the spare-cell base ``viu_spare`` as a change of the
 metal and via masks alone. Every cell of the base keeps its master and its
 place, fill included. The gates of the change are spare cells of the base,
-and its two registers are two of the base's spare scan flops. The frozen
-RTL, the release 1.2 patches and the layouts of releases 1.1 to 1.3 stay as
-they are.
+and its two registers are two of the base's spare scan flops. This
+document describes that ECO.
+
+Since release 1.9, whose admission rule changes the block's RTL and with it
+the spare base, ``viu_metal_eco`` is laid out from its own synthesis of the
+doubly patched tree with the spare base's settings, spare clusters
+included (``make metal-finish``), and the ECO below no longer runs in the
+build. Its scripts, ``eco/view_select/derive.py``, ``metal_eco.tcl`` and
+``name_registers.py``, stay in the tree and run at commit 007b5c2. On the
+release 1.9 base the derivation stops, because one register of the base
+(``arbiter.same[0][7]``) has no counterpart in the patched synthesis.
 
 The change in the logic
 -----------------------
@@ -120,20 +128,22 @@ Running it
 target                      what it does
 =========================== ==========================================================
 ``make view-select-tree``   copies ``rtl/``, ``model/`` and ``tb/`` and applies the
-                            release 1.2 patches and those in ``eco/view_select``
+                            release 1.2 patches, those in ``eco/view_select`` and the
+                            stall run
 ``make metal-synth``        synthesizes the doubly patched RTL (``files.synth``)
-``make metal-eco``          derives the patch from the base's netlist and runs the ECO
-                            stage into ``build/metal_eco/flow``
-``make metal-finish``       merges the ECO layout's GDS
-``make metal-equivalence``  proves the ECO layout's netlist equal to the doubly
-                            patched RTL
-``make metal-layers``       lists the GDS layers that differ from the base's
+``make metal-finish``       lays it out with the spare clusters into
+                            ``build/metal_eco/flow`` and merges its GDS
+``make metal-equivalence``  proves the final netlist equal to the doubly patched RTL
 ``make view-select-values`` runs the workload and latency at every select value
-``make metal-signoff``      signs off the ECO layout with
-                            ``signoff/viu_metal_eco.toml`` and runs the project
-                            checks on it
+``make metal-signoff``      signs the layout off with ``signoff/viu_metal_eco.toml``
+                            and runs the project checks on it
 ``make metal-views``        writes the hand-off views of release 1.4
-``make metal-picture``      draws the base with its spares and the used ones
 =========================== ==========================================================
 
-The figures of the ECO layout are in its run record in ``runs/``.
+At commit 007b5c2 ``make metal-eco``, ``metal-layers`` and
+``metal-picture`` derived and ran the ECO, compared its GDS with the base's
+and drew the spares that it used.
+
+The figures of the ECO layout are in its run record in ``runs/``, and
+those of the release 1.9 layout in the README and the run record
+``admission_all``.

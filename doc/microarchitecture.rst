@@ -106,17 +106,14 @@ stall of ``out_tready`` ends must find at most 15 beats ahead to leave
 within 16 cycles. The credit count does not show that on its own. Its
 register lags the FIFO read by a cycle, while the beat in the output
 register leaves at the edge that takes the new beat, and G can take a
-credit at the edge that raises ``flow_tready``. With the admission patch
-(``eco/admission``) ``flow_tready`` counts the credit that returns at the
-next edge (``popped``) and keeps back one credit while G holds a group
-that reserves one. In steady state both terms are 1 and cancel, so the
-steady latency and the rates are those of the credit rule alone.
-
-The four-lane derivative carries the admission patch. The three-lane
-configurations do not, and they exceed the bound when the lanes keep up
-with the output, which they do on strips of 1, 2, 3, 5, 6 and 9 columns,
-where a row takes as many groups as output beats. A beat taken as a stall
-ends then takes 17 cycles, which the release notes list as open.
+credit at the edge that raises ``flow_tready``. ``flow_tready`` therefore
+counts the credit that returns at the next edge (``popped``) and keeps back
+one credit while G holds a group that reserves one. In steady state both
+terms are 1 and cancel, so the steady latency and the rates are those of
+the credit count alone. The margin matters most where the lanes keep pace
+with the output, on strips where a row takes as many groups as output
+beats (1, 2, 3, 5, 6 and 9 columns at three lanes), since there the
+backlog of a stall does not drain before the flow resumes.
 
 Datapath units
 --------------

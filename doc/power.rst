@@ -139,8 +139,8 @@ of it in the standard cells, with the same drop on both nets.
 Release 1.0, measured the same way at SS, drew 91.12 mW, 19.85 mW of it in
 the standard cells, and dropped 8.01 mV on VDD and 9.49 mV on VSS.
 
-The four-lane derivative's sign-off run (release 1.8, with the admission
-patch), on its own workload run, gives 96.94 mW, 71.74 mW of it the macros
+The four-lane derivative's sign-off run (release 1.8), on its own workload
+run, gives 96.94 mW, 71.74 mW of it the macros
 and 25.20 mW the standard cells: 3.24 mW in the clock trees, 9.55 mW in the
 registers and 12.42 mW in the logic. Leakage is 1.96 mW. Its grid is built
 by the same script from its own macro row, which spaces the M9 straps at

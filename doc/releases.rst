@@ -4,9 +4,67 @@ Release notes
 ``viu`` is the view interpolation unit of a stereo 360 camera processor, one
 flat ASAP7 block at 1.0 GHz with eight ``fakeram_256x128`` memories and
 ``LANES`` = 3 lanes. Releases 1.2 to 1.7 each add a configuration beside
-those of the releases before it, release 1.8 mends the four-lane one, and
-one ``make signoff`` rebuilds and signs off every configuration. The newest
-release comes first.
+those of the releases before it, release 1.8 mends the four-lane one,
+release 1.9 carries that mend to every configuration, and one ``make
+signoff`` rebuilds and signs off every configuration. The newest release
+comes first.
+
+Release 1.9: admission in every configuration
+---------------------------------------------
+
+.. image:: ../runs/final_picture.png
+   :width: 360
+   :alt: routed block of release 1.9
+
+Release 1.9 puts the flow admission rule of release 1.8 into the block's
+RTL, so the seven three-lane configurations carry it too. Before, a flow
+beat taken as a stall of ``out_tready`` ended could leave after 17 cycles
+on strips of 1, 2, 3, 5, 6 and 9 columns at three lanes. The stall run now
+ends every ``latency`` run of every configuration's bench, on strips of
+every width from 1 to 12 columns beside the 128-column bursts, and ``make
+stall-selftest`` shows it failing at 17 cycles without the rule. Every rate
+and steady latency that the documents state is unchanged. The picture is
+the block's new layout (``make picture-final``).
+
+The seven three-lane configurations were laid out again from synthesis,
+``viu_eco`` and ``viu_metal_eco`` included, since neither ECO derivation
+matches its new base (run record ``admission_all``). Their scripts stay in
+the tree and run at commit 007b5c2. The layout flow gained two stages
+after the ECO stage, and the block changed its macro clocking:
+
+* ``8_skew`` gives each port register that the settings name a buffer of
+  its own ahead of its clock pin. Only the compact names one, the first
+  flop of scan chain 5, which its first sign-off read 50.1 ps ahead of the
+  port registers' mean against the limit of 50.
+* ``8_hold`` repairs hold with the fast corner alone and then times setup
+  at SS. With both corners loaded the fast scene had passed flow port
+  paths that missed hold at FF by 2.5 ps on the block's first layout.
+* The block clocks its macros' write data late, as the spare base does,
+  because its early macro clock left two macros short and their write
+  data took 1,148 hold buffers. Its own limits come from the new layout by
+  the derivative's rule (floorplan document).
+
+The figures are in the README. One ``make signoff
+SIGNOFF_RECORD=--record`` on the sources of commit 071f1ba signed off seven
+configurations, and ``make compact-signoff`` on those of commit 24f16ff the
+compact. At 24f16ff the other seven final DEFs rebuild bit for bit, and
+``viu_lanes4`` keeps its release 1.8 layout. ``make views views-selftest``
+built and checked the views of releases 1.2 to 1.9.
+
+Open on release 1.9:
+
+* The block holds 3,507 hold buffers against its own limit of 3,500, so
+  ``make signoff`` fails on the block's ``make measure``, listed in
+  ``signoff/pending``. Bank 1's write data starts partly at the bank's
+  ``head`` register, which no clock gate serves and which the late
+  write-data clocking therefore does not delay.
+* No release run from a clean checkout was made.
+* Detailed routing of the seven new layouts started with 6 to 51 gcell
+  edges over the router's reserve, not with none, and closed each with no
+  violation.
+* The hold repairs of the clock tree, routing and ECO stages still time
+  with both corners loaded. Only the last stage repairs with the fast
+  corner alone.
 
 Release 1.8: four-lane admission
 --------------------------------
@@ -19,7 +77,8 @@ Release 1.8 mends the flow admission of ``viu_lanes4``. At four lanes a
 beat leaves as fast as one enters, and a flow beat taken as a stall of
 ``out_tready`` ended could wait behind 16 beats and leave after 17 cycles,
 although ``out_tready`` stayed high from its transfer on. The admission
-patch (``eco/admission``) counts the credit that returns at the next edge
+patch (``eco/admission`` at that release, in the block's RTL since
+release 1.9) counts the credit that returns at the next edge
 and keeps back the one that G can take, so at most 15 beats are ahead of a
 new beat. It applies after the release 1.2 patches, in the derivative's
 own tree, so no other configuration takes any of its inputs. The
@@ -69,10 +128,6 @@ The narrow rates are at 104, 80 and 64 columns. What changed for it:
   now derive their copies from the patched RTL. The survivors of the
   derivative's mutation draw are those of release 1.3, and mutant 22 lies
   at line 408 of the flow ingress.
-* ``make lanes3-stall`` runs the stall run at three lanes on the release
-  1.2 RTL and fails at 17 cycles, and ``make lanes3-stall-admission`` runs
-  it on the patched RTL at three lanes and passes at 15. Neither is in CI
-  or ``make signoff``.
 
 The other seven configurations take none of the patch's inputs. The release
 run of 1.8, one ``make signoff`` at commit 1d83b06 in a clean checkout with
@@ -87,14 +142,6 @@ seconds (release record).
 
 Open on release 1.8, none of it pending at sign-off:
 
-* The three-lane configurations do not carry the admission patch. On
-  strips of 1, 2, 3, 5, 6 or 9 columns, where a row takes as many groups
-  as output beats, a flow beat taken as a stall of ``out_tready`` ends can
-  take 17 cycles, over the specification's bound of 16 (``make
-  lanes3-stall``). The patch holds it to 15 at three lanes in simulation
-  with the same rates, but carrying it changes the logic of all seven
-  configurations, each of which then needs a new layout, its ECOs derived
-  again and a new sign-off.
 * Detailed routing of the derivative started with 17 gcell edges over the
   router's reserve, not with none, and closed with no violation.
 

@@ -422,8 +422,8 @@ Run ``python3 tests/formal/blend_quotient.py BUILD_DIR`` to repeat the proof
 for mutant 102, and ``python3 tests/formal/abort_marker.py BUILD_DIR`` for
 mutant 22 of the four-lane draw, or ``make formal`` for both. Each script
 derives its copies from the RTL and stops if the lines that it changes have
-moved. The second takes the four-lane derivative's RTL, release 1.2 with
-the admission patch, and checks that line 408 of the flow ingress still
+moved. The second takes the four-lane derivative's RTL, the release 1.2
+tree, and checks that line 408 of the flow ingress still
 holds the load of the close flag that the mutation report names.
 
 The four-lane derivative's sign-off run draws its mutants from the RTL as
@@ -449,7 +449,7 @@ flow beat or the rest of a row, and a row always starts a new beat, so no
 output beat is open when a marker arrives and it has nothing to close.
 
 ``tests/formal/abort_marker.py`` proves this. It applies the release 1.2
-RTL patch and the admission patch to a copy of the RTL, derives from it an
+RTL patch to a copy of the RTL, derives from it an
 unmutated and a mutated copy of the flow ingress and places each with its
 own group pipeline and output stage. Both copies share every input but the lane results of slots
 without pixels, and start from zeros with the core reset asserted in the
@@ -666,15 +666,16 @@ seeds 1, 3 and 5 then fail.
 Stall run
 ---------
 
-The four-lane derivative's bench is the release 1.2 bench with
-``eco/admission/bench.patch`` applied in ``build/lanes4/tree``. It adds the
-run ``stall_latency``, which also ends every ``latency`` run there, since
-the sign-off command takes at most 12 runs. The run holds a pixel to 16
-cycles when ``out_tready`` was high at every edge from ``t0`` to ``t1``, in
-place of the 64 cycles before ``t0`` of the latency monitor's fourth rule,
-which stays for every other run. The flow is zero, so no lanes conflict,
-and the fill runs to its limit before the flow starts, so no write is
-forced.
+The bench is locked, so the stall run comes as a patch,
+``tb/stall_latency.patch``. The build applies it to a copy of the bench for
+the block (``build/bench``) and last in every patched tree, so every
+configuration's sign-off bench, netlist runs and mutants run it. It adds
+the run ``stall_latency``, which also ends every ``latency`` run, since the
+sign-off command takes at most 12 runs. The run holds a pixel to 16 cycles
+when ``out_tready`` was high at every edge from ``t0`` to ``t1``, in place
+of the 64 cycles before ``t0`` of the latency monitor's fourth rule, which
+stays for every other run. The flow is zero, so no lanes conflict, and the
+fill runs to its limit before the flow starts, so no write is forced.
 
 * At 128 columns ``out_tready`` falls for each length from 1 to 20 cycles,
   each followed by 60 cycles high, then in six bursts of stalls with short
@@ -682,45 +683,47 @@ forced.
   paused for 32 cycles and run for 40 before each burst. At full rate a
   backlog of 13 beats stays after the first stall, and the pause lets the
   stalls start from the steady 12.
-* On a strip of 9 columns, where a row takes as many groups as output beats
-  at either lane count, the fill runs ahead again before each stall, and
-  ``out_tready`` falls after 10, 12 or 14 cycles of full-rate flow for each
-  length from 1 to 20.
+* On strips of each width from 1 to 12 columns, the fill runs ahead again
+  before each stall, and ``out_tready`` falls once for each length from 1
+  to 20 cycles, after a lead of full-rate flow that ends the stall 17
+  cycles after the flow starts, and at least 8 cycles. A strip holds rows
+  for its 20 stalls with about 60 to spare.
+
+The lead follows from a sweep of leads from 8 to 16 cycles at every width,
+run at three lanes on the sources without the admission rule while the run
+was written. Every miss came where a row takes as many groups as output
+beats (1, 2, 3, 5, 6 and 9 columns), with the stall ending 17 to 20 cycles
+after the flow started, and each of these widths misses with the stall
+ending at 17. With the rule, no pixel of the sweep took more than 16
+cycles at three or four lanes.
 
 The run fails on a pixel over 16 cycles, on one that measures none and
-when the flow runs out before the last stall. ``make lanes3-stall`` runs
-it at three lanes on the release 1.2 RTL, which the three-lane
-configurations carry, and ``make lanes3-stall-admission`` on the admission
-patch at three lanes:
+when a strip's flow runs out before its last stall. ``make stall-selftest``
+takes the admission rule out of a copy of the release 1.2 tree with
+``tests/cases/admission_removed.patch``, runs the stall run at three lanes
+and passes only when it fails at 17 cycles. CI runs it.
 
-===================================== ========= ============== ==================
-RTL                                   ``LANES`` worst latency  result
-===================================== ========= ============== ==================
-release 1.2                           4         17 cycles      fails, 21 errors
-release 1.2 with the admission patch  4         16 cycles      passes
-release 1.2                           3         17 cycles      fails, 4 errors
-release 1.2 with the admission patch  3         15 cycles      passes
-===================================== ========= ============== ==================
+============================= ========= ============== ===================
+RTL                           ``LANES`` worst latency  result
+============================= ========= ============== ===================
+without the admission rule    3         17 cycles      fails at 1, 2, 3,
+                                                       5, 6 and 9 columns
+with the rule                 3         16 cycles      passes
+with the rule                 4         16 cycles      passes
+============================= ========= ============== ===================
 
-Every other run of the derivative prints the same figures with and without
-the admission patch, and so do ``lanes4-narrow`` and the narrow runs at
-seeds 1 to 10. The logs differ only in runs in which ``out_tready`` was
-low. A probe outside the bench drove random stall bursts on seeds 1 to 24
-at 128 columns. The patched RTL at four lanes and the release 1.2 RTL at
-three lanes stayed within 16 cycles, and the release 1.2 RTL at four lanes
-reached 17 on each of the eight seeds tried. A review of the rule swept the strip width from 1 to 17
-and 24, 33, 61, 64, 127 and 128 columns at four lanes and found no pixel
-over 16, and at three lanes found 17 cycles on the release 1.2 RTL at 1,
-2, 3, 5, 6 and 9 columns.
+A latency run now takes 259,444 cycles at three lanes. The rule changes no
+figure of the other runs, since in steady state its two terms cancel (run
+record ``admission_all``).
 
 These are weaknesses of the run:
 
 * The stall patterns are fixed, and the seed moves only the phase of
-  ``fill_clk``. Random stalls were run only in the probe.
+  ``fill_clk``. Random stalls were run only in a probe during release 1.8.
 * The flow is zero and the fill far ahead, so stalls next to conflicts,
   forced writes or resets are held only to the monitor's 64-cycle rule.
-* Only 128 and 9 columns are run. The other widths were run only in the
-  review.
+* The narrow strips stall once at each length, after one lead. Other
+  leads were run only in the sweep.
 
 What is not covered
 -------------------
@@ -811,12 +814,10 @@ skid holds flow beats only while G holds a group, and ``!group_valid``
 therefore implies ``beats == 0``. Both k-induction and PDR proved this on a
 copy of the flow ingress with every input free, at both ``LANES`` values, so
 no stimulus can catch that mutant. ``tests/formal/apply_drained.py`` repeats
-this proof at ``LANES`` = 3 on the flow ingress of the doubly patched RTL,
-which is the same file as in the frozen and the release 1.2 RTL, and at
-``LANES`` = 4 on that of the four-lane derivative, with the admission
-patch. k-induction and PDR prove the term redundant at both in about 5
-seconds. ``make
-formal`` runs it. With ``--mutant no-group`` it drops ``!group_valid``
+this proof on the flow ingress of the doubly patched RTL, which is the same
+file as in the block's and the release 1.2 RTL, at ``LANES`` = 3 and 4.
+k-induction and PDR prove the term redundant at both in about 5 seconds.
+``make formal`` runs it. With ``--mutant no-group`` it drops ``!group_valid``
 instead and must fail, which ``make formal-selftest`` checks.
 
 The release 1.4 sign-off configuration runs ``view_select`` in place of

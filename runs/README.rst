@@ -61,6 +61,14 @@ run                      stage reached WNS       TNS       hold     overflow   D
 `release_1_7`_           sign-off      +53.1 ps  0         +10.5 ps 30 edges   0          21,486 um2 (65%)
 `lanes4_admission`_      sign-off      +46.5 ps  0         +7.6 ps  17 edges   0          23,063 um2 (58%)
 `release_1_8`_           sign-off      +46.5 ps  0         +7.6 ps  17 edges   0          23,063 um2 (58%)
+`admission_all`_ first   sign-off      not kept  not kept  -2.5 ps  not kept   not run    not kept
+`admission_all`_ viu     sign-off      +43.8 ps  0         +7.2 ps  22 edges   0          21,334 um2 (58%)
+`admission_all`_ eco     sign-off      +46.0 ps  0         +10.6 ps 23 edges   0          21,325 um2 (58%)
+`admission_all`_ spare   sign-off      +58.0 ps  0         +10.3 ps 21 edges   0          21,438 um2 (58%)
+`admission_all`_ metal   sign-off      +43.7 ps  0         +11.2 ps 15 edges   0          21,440 um2 (58%)
+`admission_all`_ fast    sign-off      +26.7 ps  0         +9.0 ps  6 edges    0          21,506 um2 (59%)
+`admission_all`_ mem64   sign-off      +54.1 ps  0         +11.0 ps 51 edges   0          21,628 um2 (58%)
+`admission_all`_ compact sign-off      +57.2 ps  0         +8.3 ps  24 edges   0          21,430 um2 (65%)
 ======================== ============= ========= ========= ======== ========== ========== ================
 
 .. _grid_rows: grid_rows.rst
@@ -91,6 +99,7 @@ run                      stage reached WNS       TNS       hold     overflow   D
 .. _release_1_7: release_1_7.rst
 .. _lanes4_admission: lanes4_admission.rst
 .. _release_1_8: release_1_8.rst
+.. _admission_all: admission_all.rst
 
 WNS and TNS are the worst over both clocks and both modes at the slow
 corner, and hold the worst at the fast corner. The placement rows use ideal
@@ -163,7 +172,12 @@ is the derivative's current layout. Its overflow is counted as the
 compact's. ``lanes4_final.png`` is now that layout, drawn by ``make
 lanes4-picture-final``. ``release_1_8`` is the release run of all eight
 configurations at commit 1d83b06, with the six sets of views, and the CI
-trial; its row is the derivative's.
+trial; its row is the derivative's. ``admission_all`` records release 1.9, the admission
+rule in every configuration: the block's first sign-off run, which failed
+hold at FF and whose other figures were not kept, and the sign-off run of
+each new three-lane layout, the compact's with its clock delay stage.
+``final_picture.png`` is now the block's release 1.9 layout, drawn by
+``make picture-final``.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole
 sign-off run of each configuration, written by ``signoff run --record``. ``final_picture.png`` is
