@@ -135,10 +135,12 @@ target                   what it does
 views`` writes the hand-off views of this layout, which is release 1.2. At
 commit 007b5c2 the same targets ran the ECO described above.
 
-The patch is derived from the netlist of the 1.1 layout as make rebuilds it.
-A change to the 1.1 layout scripts or the frozen RTL gives a different
+The patch was derived from the netlist of the 1.1 layout as make rebuilt
+it. A change to the 1.1 layout scripts or the RTL gives a different
 netlist, and the derivation then finds other nets or stops with the signal
-that it could not find. It stopped so on a layout of the patched RTL built in
-full, whose index logic no longer reads m5.
+that it could not find. It stopped so on a layout of the patched RTL built
+in full, whose index logic no longer reads m5, and on the release 1.9 block.
 
-The figures of the ECO layout are in the ECO record in ``runs/``.
+The figures of the ECO layout are in the ECO record in ``runs/``, and those
+of the release 1.9 layout in the README and the run record
+``admission_all``.

@@ -102,24 +102,19 @@ equal the base's, so no spare buffer or inverter went to repair.
 Checks
 ------
 
-``signoff/viu_metal_eco.toml`` freezes the ports, pins, pin order, outline,
-placement, base layers and clock tree against the base's final DEF, with
-the two select flops excepted as new sinks of the configuration clock, and
-sets goals of no cell added, removed or moved and at most 3,341 nets (5% of
-the base's) routed again.
-
-``make metal-equivalence`` proves the ECO layout's netlist equal to the
-doubly patched RTL. The proof reads a copy of the netlist in which the two
-spare flops carry the names of the registers that they implement, as the
-patch lists them. The equivalence checker pairs registers by name or by
-behaviour, and under their spare names it paired neither them nor the
-registers that they feed. A name changes no function.
-
-``make metal-layers`` compares the base's and the ECO's GDS layer by layer
-and lists the layers that differ, so that the mask count of the change is
-known. It measures only; the base layers are judged by the sign-off's
-frozen check. The router's vias are cells of their own in the GDS, and a V1
-via also draws its M1 and M2 pads, so a changed V1 via counts for M1.
+At commit 007b5c2 ``signoff/viu_metal_eco.toml`` froze the ports, pins,
+pin order, outline, placement, base layers and clock tree against the
+base's final DEF, with the two select flops excepted as new sinks of the
+configuration clock, and set goals of no cell added, removed or moved and
+at most 3,341 nets (5% of the base's) routed again. The equivalence proof
+read a copy of the ECO's netlist in which the two spare flops carried the
+names of the registers that they implement, since the equivalence checker
+pairs registers by name or by behaviour and under their spare names paired
+neither them nor the registers that they feed. ``make metal-layers``
+compared the base's and the ECO's GDS layer by layer to give the mask
+count of the change. The router's vias are cells of their own in the GDS,
+and a V1 via also draws its M1 and M2 pads, so a changed V1 via counted for
+M1.
 
 Running it
 ----------
