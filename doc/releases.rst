@@ -49,7 +49,8 @@ SIGNOFF_RECORD=--record`` on the sources of commit 071f1ba signed off seven
 configurations, and ``make compact-signoff`` on those of commit 24f16ff the
 compact. At 24f16ff the other seven final DEFs rebuild bit for bit, and
 ``viu_lanes4`` keeps its release 1.8 layout. ``make views views-selftest``
-built and checked the views of releases 1.2 to 1.9.
+built and checked the views of releases 1.2 to 1.9. CI on a clean clone of
+commit da18e11 passed all 18 parts in 13 minutes 4 seconds.
 
 Open on release 1.9:
 

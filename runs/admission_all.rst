@@ -162,6 +162,12 @@ then gave::
     hold_buffers: PASS 2761 hold buffers (limit 3400), 65396 placed cells (limit 66500)
     compact-signoff: every step passed
 
+``make views views-selftest`` built the six sets of views, each mode
+timing all 1,248 port slacks within 0.006 ps of the project's, and every
+self-test failed its broken copy. ``.ci/run`` on a clean clone of commit
+da18e11 passed all 18 parts in 13 minutes 4 seconds, leaving 6.8 GB in
+``build/``.
+
 The bench's ``latency`` run passed on the RTL and on both netlists of every
 configuration, the stall run included (16 cycles at worst on the netlists
 too). The mutation draws of the three-lane configurations kept the

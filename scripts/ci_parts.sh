@@ -66,17 +66,17 @@ free_gb() {
 }
 
 # Check the free space before anything is built
-# A clean CI run leaves about 5.3 GB in build/. A disk that fills up half
+# A clean CI run leaves about 6.8 GB in build/. A disk that fills up half
 # way fails the parts at random places, with a patch, a copy or a database
 # write that fails, so a disk too small fails here, first and plainly.
-need=${CI_DISK_GB:-7}
+need=${CI_DISK_GB:-9}
 have=$(free_gb)
 if ! [[ "$have" =~ ^[0-9]+$ ]]; then
     echo "ci: FAIL the free space of build/ could not be read"
     exit 1
 fi
 if ((have < need)); then
-    echo "ci: FAIL build/ has $have GB free and CI needs $need GB (a clean run leaves about 5.3 GB)"
+    echo "ci: FAIL build/ has $have GB free and CI needs $need GB (a clean run leaves about 6.8 GB)"
     exit 1
 fi
 echo "ci: build/ has $have GB free, CI needs $need GB"
