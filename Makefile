@@ -943,9 +943,9 @@ views-selftest: views-without-gds $(VIEWS_PORTS) $(addsuffix -selftest,$(VIEWS_D
 	$(call views_fails,other_top,$(call check_gds,$(VIEWS_SELFTEST)/other_top.gds),top cells other)
 	@echo "views-selftest: every check failed on its broken copy"
 
-# Release 1.2 ECO
-# The frozen RTL, model and testbench are copied and patched in a tree of
-# their own, so that the frozen sources and the 1.1 layout stay as they are.
+# Release 1.2 curve scale
+# The block's RTL, model and testbench are copied and patched in a tree of
+# their own, so that the block's sources stay as they are.
 ECO_DIR = build/eco
 ECO_TREE = $(ECO_DIR)/tree
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
@@ -957,7 +957,7 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 
 eco-tree: $(ECO_TREE)/rtl/files.f
 
-# Copy and patch the frozen sources
+# Copy and patch the block's sources
 $(ECO_DIR)/tree.sum: $(ECO_TREE_PATCHES) $(ECO_SOURCES) FORCE
 	@mkdir -p $(@D); scratch=$@.new.$$$$; sha256sum $(ECO_TREE_PATCHES) $(ECO_SOURCES) > $$scratch; \
 	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
@@ -1279,8 +1279,8 @@ stall-selftest: $(STALL_SELFTEST_TREE)/rtl/files.f
 
 # Release 1.4 view select
 # The second patch set applies after the release 1.2 patches, to a copy of
-# the frozen sources, so that the frozen RTL and the release 1.2 tree stay
-# as they are.
+# the block's sources, so that the block's RTL and the release 1.2 tree
+# stay as they are.
 VIEW_SELECT_DIR = build/view_select
 VIEW_SELECT_TREE = $(VIEW_SELECT_DIR)/tree
 VIEW_SELECT_PATCHES = $(ECO_PATCHES) eco/view_select/rtl.patch eco/view_select/model.patch eco/view_select/bench.patch \
