@@ -140,6 +140,12 @@ port registers, against 21.9 and 10.4 ps in release 1.0. The latest
 registers are the write-buffer words of banks 0 and 1, below the net that
 feeds those two macros' clocks.
 
+On the block's final layout of release 1.9, with the write data clocked
+late, ``make measure`` reads the ``clk`` registers at 205.3 to 369.7 ps at
+SS (mean 251.8 ps), the latest being the delayed write-buffer words, the
+macros at 214.4 to 225.4 ps and the ``fill_clk`` registers at 149.2 to
+160.1 ps. The sign-off run reads 42.9 ps of skew at the port registers.
+
 The tree builder is given a skew limit of 40 ps and a slew aim of 60 ps
 (``clock_max_skew`` and ``clock_max_slew`` in the settings), so that the port
 registers stay near the mean arrival that the port budgets count from.
